@@ -1,0 +1,270 @@
+.. ============================================================================
+.. plan.rst
+.. Figurine-SBUF specification, floorplan and clocking
+.. ============================================================================
+
+=========================
+Figurine-SBUF Plan
+=========================
+
+Figurine-SBUF is one of the 32 slices of a 25.6 Tb/s switch's 4 MB shared cell
+buffer. It stores 256-bit cells in 16 single-port banks of 256 cells and takes
+up to four writes and four reads in every cycle of its 900 MHz core clock. A
+one-cycle matcher gives each arriving cell a bank, the cell is written into
+one of four hardened bank tiles, and its pointer goes back to the queue
+manager, which later presents it as a read. The ports, registers and every
+outcome that a testbench checks are given in the Figurine-SBUF Interface
+Specification. This document gives the function behind them, the floorplan
+and the clocking.
+
+The design is built in ASAP7 with the kit's fakeram_256x128 macro and signed
+off at SS (0.63 V, 100 C), with hold also at FF.
+
+1 Levels and units
+==================
+
+The slice has two levels, listed below.
+
+==========  ==============  ======  ==========================================
+Level       Module          Placed  Content
+==========  ==============  ======  ==========================================
+top         ``sbuf_slice``  once    Ingress, read command, matcher, stations,
+                                    egress, pointer return, ring node, registers
+partition   ``sbuf_tile``   4       BANKS_PER_TILE banks of two SRAMs each
+==========  ==============  ======  ==========================================
+
+The units are one module a file, in data-flow order:
+
+=========================  =====  ================================================
+Module                     Level  Function
+=========================  =====  ================================================
+``sbuf_ingress`` (x4)      top    Port register, credits, buffer of D cells
+``sbuf_read_cmd``          top    Read pointers, read-busy mask, collisions
+``sbuf_matcher``           top    Fill counts, coarse levels, grants, occupancy
+``sbuf_station``           top    One register stage of commands or read data
+``sbuf_egress``            top    Egress combine and port register
+``sbuf_pointer_return``    top    Tag joined to bank and address
+``sbuf_ring_node``         top    Ring forwarding and the handshake to the core
+``sbuf_regs``              top    Registers and counters
+``sbuf_tile``              tile   Input register, banks, lane combine, output
+``sbuf_bank``              tile   Write select, bitmap, two SRAMs, pre-select
+``sbuf_sram``              tile   One fakeram_256x128
+``sbuf_clock_gate``        both   ICG cell with its test enable
+``sbuf_sync``              both   Two-flop synchronizer
+``sbuf_reset_sync``        both   Reset synchronizer and its two plain stages
+=========================  =====  ================================================
+
+2 Sizes
+=======
+
+BANKS_PER_TILE is 4. The pointer's four bank bits name at most 16 banks, so 5
+is out of reach at this interface, and 3 would leave 24 SRAMs and 12 banks,
+below the capacity of 256 cells in each of 16 banks. The trial counts of the
+first synthesis are recorded in section 8.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Every bank is written and read at the same stage B, and every tile sees the
+same number of register stages, so the read latency is the same for all 16
+banks. The stages are listed below for a read pointer presented in cycle n and
+a cell granted in cycle m. The register of a stage is loaded at the end of the
+cycle named.
+
+=====  =============  =============  ===========================================
+Stage  Read           Write          Register
+=====  =============  =============  ===========================================
+P      n              m - 2          Read command and busy mask; ingress port
+                                     register (a write then spends cycle m - 1
+                                     in the ingress buffer)
+M      n + 1          m              Read command held; grant and cell data
+S      n + 2          m + 1          Spine station north, balance station south
+T      n + 3          m + 2          Tile input register
+B      n + 4          m + 3          SRAM and bitmap (the SRAM's own register)
+O      n + 5          m + 4          Tile output register
+R      n + 6          m + 5          Return station north, balance south
+E      n + 7          m + 6          Egress and pointer-return port registers
+=====  =============  =============  ===========================================
+
+Egress data is therefore at the port in cycle n + 8, one under the bound of 9
+cycles. The spare cycle is kept for a station that placed timing may call
+for, added at the same stage for every bank. A cell presented in cycle a on a
+lane that is not stalled is written to the ingress buffer at the end of cycle
+a + 1, granted in cycle a + 2 and has its pointer at the port in cycle a + 9.
+
+Reads and writes that the matcher puts into one cycle m reach their SRAMs
+together in cycle m + 3. Because the matcher never grants a bank that is in
+that cycle's read-busy mask, no bank is ever read and written in one cycle.
+
+3.2 Read command
+----------------
+
+In cycle n the four read pointers are decoded straight from the ports. A read
+is a winner unless a lower lane names the same bank in that cycle. The
+winners' banks form the read-busy mask, and winners and losers are registered
+at P. Losers go no further and are counted in COLLISION. In cycle n + 1 the
+matcher uses the registered mask, and the fill counts of its banks are
+lowered by one at the end of that cycle.
+
+3.3 Matcher
+-----------
+
+The matcher works from registered state only and ends at the grant register.
+At the start of cycle m it holds, for each bank b, the fill count ``count[b]``
+(9 bits), the full flag ``full[b] = count[b] >= 256``, the coarse level
+``level[b] = count[b][7:6]``, and the read-busy mask ``busy[b]``. For each lane
+it holds the occupancy ``occ[l]``, set when the lane's buffer holds a cell
+that has not yet been granted.
+
+A bank is eligible when it is neither busy nor full. The eligible banks are
+ordered by coarse level, lowest first, and within a level by bank number,
+lowest first. The lanes with ``occ[l]`` set are taken in lane order, and the
+k-th of them is granted the k-th bank of that order, while banks remain.
+Lanes left over are stalled for the cycle.
+
+In hardware the order is a 64-bit vector of four 16-bit masks, one per coarse
+level, with level 0 in the lowest bits. A saturating prefix count of its set
+bits marks the first four, and each mark is turned back into a bank number.
+
+At the end of cycle m each count becomes
+
+``count[b] + grant[b] - busy[b] + read_fix[b] - write_fix[b]``
+
+where ``read_fix`` and ``write_fix`` are the corrections of section 3.5 that
+arrive in cycle m. The full flags, levels and occupancy are registered from
+the same cycle's grants, reads and corrections, so a bank at 255 cells that
+is granted is full in cycle m + 1, and a full bank that is read is not. Any
+count of 256 or more is full.
+
+3.4 Ingress buffer and credits
+------------------------------
+
+The ingress buffer of each lane holds D cells. Credits are issued from the
+grant register, so the credit loop runs from the neighbor's sight of a credit
+through its turn-around T, the ingress port register, the buffer write, the
+grant register and the credit port register: T + 4 cycles. The neighbor's
+turn-around is T = 2 cycles, so D = 6 keeps one cell a cycle on every lane.
+
+The buffer learns of a grant from the grant register and advances its read
+pointer one cycle later. It therefore presents both its head and the entry
+after it, and the M data register takes the second entry when the lane was
+granted in the previous cycle. A lane can so be granted in every cycle
+without one cell being sent twice.
+
+3.5 Bank outcomes and corrections
+---------------------------------
+
+At B a bank checks its bitmap. A read of a set bit reads the SRAM and clears
+the bit. A read of a clear bit reads nothing, frees nothing and leaves its
+served bit low. A write takes the lowest clear bit, writes the SRAM and sets
+the bit. A write that finds no clear bit is dropped, and its alloc bit stays
+low.
+
+The top carries each command's bank alongside the pipeline, and at E compares
+it with the tiles' served and alloc bits. A read that was not served adds one
+to its bank's count (``read_fix``), and a write that was dropped takes one
+away (``write_fix``), in cycle m + 6. A write can only be dropped when a read
+of a free address has lowered a count that the bank did not hold, and the two
+corrections then cancel. At most one correction reaches a bank in a cycle,
+because reads and writes of one bank come in different cycles.
+
+The fill count equals the number of set bits of its bank's bitmap whenever no
+grant, read or correction of that bank is in flight.
+
+3.6 Data combine and clock gating
+---------------------------------
+
+Data registers that sit behind clock gates hold their last value, so every
+combine of lane data is an AND-OR under valid bits that are held on ungated
+flip-flops. The tiles' read data is combined in pairs before the return
+stations and once more before E, so only one 1,024-bit read bus crosses the
+spine foot. Clock gates sit on the ingress buffer entries, the M data
+register, the station data registers, the tile input and output data
+registers and the bitmaps. Each gate is an ICG cell whose test enable is
+``scan_en | test_mode``.
+
+4 Control ring
+==============
+
+The ring node runs on ``ring_clk``. It registers every beat at its input and
+again at its output, so forwarding takes two cycles. A request for this slice
+is held in a request register, and a toggle carries it to the core through a
+two-flop synchronizer. The core performs the access in one cycle, holds the
+reply in a register and returns a toggle through another synchronizer. The
+held request and reply are qualified data, stable while their toggle crosses.
+
+The node keeps a pending flag, cleared only by the ring reset. While it is
+set, the node answers as soon as the core's toggle returns, or at once with
+the error flag when it sees the core reset. A request that arrives while the
+core reset is seen gets an error reply at once. At most one request is
+outstanding on the ring, so a reply never meets a passing message.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are listed below for each mode.
+
+=============  =================  =================  ===================
+Clock          Mode func          Mode shift         Domain
+=============  =================  =================  ===================
+``clk``        1.111 ns           10 ns              All but the ring node
+``ring_clk``   4.0 ns             10 ns              Ring node, its half of
+                                                     the handshake
+=============  =================  =================  ===================
+
+Mode func holds ``scan_en`` and ``test_mode`` at 0, and mode shift holds both
+at 1. The two clocks are asynchronous in both modes and never share a scan
+chain.
+
+5.2 Resets
+----------
+
+Each reset is asserted asynchronously at the input of a reset synchronizer of
+two flip-flops with asynchronous clear. Two plain flip-flops follow it in the
+same domain, and only their output resets other logic, synchronously. A
+reset's assertion therefore reaches every register in one cycle as a timed
+signal, and no two registers of one handshake see it in different cycles.
+
+There are four such synchronizers: ``rst_n`` and ``ring_rst_n`` into ``clk``,
+and both again into ``ring_clk``. A reset of either domain thus clears both
+sides of the ring handshake, and handshake toggles are masked while either
+copy is low, so no stale toggle is seen after it. Each internal reset is
+active from the second edge after its pin falls to the fourth edge after it
+rises. The ring node's pending flag is cleared only by the ring reset.
+
+After a core reset the slice issues each lane's initial credits in cycles 32
+to 37 after ``rst_n`` rises. A fixed start, long after the slice's own
+release, lets a neighbor whose reset ends a few cycles later still count all
+D credits, and the port contract states the cycle from which it must count.
+
+The minimum length of 40 ns for each reset covers its synchronizer and plain
+stages in the slower clock (4 cycles of 4 ns = 16 ns), one full cycle of
+reset in every register of the 8-stage pipeline, and the handshake's
+synchronizer in the other domain, with margin.
+
+5.3 Scan
+--------
+
+The flow inserts scan itself, because ASAP7's scan flip-flops have no
+asynchronous reset and its stock scan replacement fails. Only the reset
+synchronizers' first two stages use asynchronous flip-flops and stay out of
+the chains. Chains are stitched by location within one clock domain, kept to
+about 600 flip-flops and balanced within 10% in each domain. The ring
+domain's one short chain is exempt from the balance.
+
+6 Memories
+==========
+
+The fakeram_256x128 macro is 16.72 um wide and 84.0 um tall, has all 266
+signal pins on its left edge on M4, and is single-ported. Its view is typical
+only, with 218 ps clock to output and 50 ps setup and hold, so it takes a 10%
+derate and every figure that rests on it is an estimate. A bank is two macros
+that share one address, one holding bits 127:0 and the other bits 255:128.
+The kit's model ORs a write into the old word, and the SRAM wrapper's
+simulation model writes plainly.
