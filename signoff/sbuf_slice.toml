@@ -1,0 +1,59 @@
+# ============================================================================
+# sbuf_slice.toml
+# Sign-off configuration of the slice
+# ============================================================================
+
+include  = "signoff/sbuf_slice.limits.toml"
+design   = "designs/sbuf_slice.json"
+patience = 4
+
+[files]
+synth = "build/sbuf_slice/1_synth.v"
+odb   = "build/sbuf_slice/6_final.odb"
+gds   = "build/sbuf_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sbuf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sbuf_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "sbuf_tile"
+lef  = "build/sbuf_tile/views/sbuf_tile.lef"
+gds  = "build/sbuf_tile/6_final.gds"
+lib  = { slow = "build/sbuf_tile/views/sbuf_tile_slow.lib", typical = "build/sbuf_tile/views/sbuf_tile_typical.lib", fast = "build/sbuf_tile/views/sbuf_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins, each released through a reset synchronizer in every domain"

@@ -1,0 +1,72 @@
+# ============================================================================
+# sbuf_tile.toml
+# Sign-off configuration of the bank tile
+# ============================================================================
+
+include = "signoff/sbuf_tile.limits.toml"
+design  = "designs/sbuf_tile.json"
+
+[files]
+synth = "build/sbuf_tile/1_synth.v"
+odb   = "build/sbuf_tile/6_final.odb"
+gds   = "build/sbuf_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sbuf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sbuf_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Tile port budgets, from the top floorplan
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "wr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "rd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "rdata_*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "alloc_*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
