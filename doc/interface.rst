@@ -179,8 +179,11 @@ of a request, which is lowered by one. A forwarded beat leaves on
 ``ring_out_*`` two cycles after it arrived, so a message keeps its idle beats.
 
 A request that is taken gets exactly one reply, which carries the request's
-address, and whose hops and reserved fields are zero. The reply leaves within
-64 ring cycles of the request's data beat. The controller must keep at most
+address, and whose hops and reserved fields are zero. The reply's header
+leaves 7 ring cycles after the request's data beat arrived, or 8 when a
+synchronizer resolves late, and 3 cycles after it when the request is refused
+because the core is in reset. The controller may wait up to 64 ring cycles
+for a reply. The controller must keep at most
 one request outstanding on the whole ring, and send the next request only
 after the reply to the last has come back.
 
@@ -188,10 +191,21 @@ after the reply to the last has come back.
 ---------------------
 
 A reply carries the error flag when the address is not in the register map,
-when it writes a read-only register, or when the core was in reset at any
-time between the request and the reply. Such a read returns zero, and such a
-write changes nothing. If the core enters reset while a request is being
-served, the reply is still sent, with the error flag.
+when it writes a read-only register, or when the core reset was seen while
+the request was pending. Such a read returns zero, and such a write changes
+nothing. If the core enters reset while a request is being served, exactly
+one reply is still sent. A reply whose header leaves within 3 ring cycles
+after ``rst_n`` falls may be a normal reply, because its access ended before
+the reset reached the core. From the fourth ring cycle on, the reply carries
+the error flag.
+
+Outside the contract, the node behaves as follows. A request for this slice
+while one is pending is dropped without a reply. A reply waits for an idle
+output slot, and a passing message that would land on the reply is dropped
+whole, so no message is ever sent in part. After a data beat, valid beats are
+ignored until an idle beat. A ring reset cuts a beat that is in the output
+register, so a header may leave alone, and the controller must discard a
+header followed by an idle beat.
 
 4 Clocks, resets and test ports
 ===============================
@@ -230,10 +244,12 @@ Port                           First transfer after the reset ends
 ``ig<l>``                      After the first credit, from cycle 32
 ``ig<l>_credit``               Cycles 32 to 37 after ``rst_n`` rises
 ``eg<l>``, ``pr<l>``           Only for transfers taken after the reset
-``ring_in`` (core reset)       Requests whose header arrives from ring cycle 8
-                               after ``rst_n`` rises are served normally
-``ring_in`` (ring reset)       The first message after an idle beat seen from
-                               ring cycle 8 after ``ring_rst_n`` rises
+``ring_in`` (core reset)       Requests whose header arrives from ring cycle 3
+                               after ``rst_n`` rises are served normally, and
+                               earlier ones are refused with the error flag
+``ring_in`` (ring reset)       The first message after an idle beat whose
+                               header arrives from ring cycle 5 after
+                               ``ring_rst_n`` rises
 =============================  ==============================================
 
 A core reset stops every core port within two cycles of ``rst_n`` falling.
@@ -245,7 +261,8 @@ pointers, and the neighbor its credits, on the same reset.
 
 A ring reset clears the ring node and both sides of the handshake with the
 core. Core traffic goes on, and core registers keep their values. A request
-that was in flight is lost without a reply. During a core reset alone the ring
+that was in flight is lost without a reply, and a write in flight may or may
+not have been done. During a core reset alone the ring
 keeps forwarding, and requests to this slice get an error reply.
 
 5 Registers
@@ -309,3 +326,13 @@ at the start of the bank cycle. ``rdata_data`` and ``alloc_addr`` are
 meaningful only where their valid bits are high, because the output register
 is clock-gated and holds its last value. The top combines tiles by AND-OR
 under the valid bits.
+
+The tile's reset is synchronous. At the first edge with ``rst_n`` low every
+bitmap is cleared, so every address is free, and commands in flight lose their
+results. Commands sampled while ``rst_n`` is low are dropped, and the tile
+takes commands from the first cycle after ``rst_n`` rises. A read of a free
+address does not access the SRAM. A write in the cycle after a read of the
+same bank can take the address that the read has just freed, and a read in
+the cycle after a write of that address returns the new data. Two lanes that
+name one bank, or a read and a write of one bank in one cycle, break the
+contract, and the outcome is then undefined.

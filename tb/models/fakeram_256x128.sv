@@ -14,7 +14,7 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  // Read first, write second
+  // A write also reads out the old word, as the kit's model does
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
