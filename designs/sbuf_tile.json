@@ -50,7 +50,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nearfull",
+      "+test=violations",
+      "+test=backtoback",
+      "+test=northsouth",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

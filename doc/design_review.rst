@@ -81,7 +81,8 @@ The faults below appear at the edges of the contract and across resets.
      - The core reset clears the neighbor's credits and the queue manager's
        pointers as a port contract. Each lane issues D credits after reset,
        and a cell without a credit is dropped and counted.
-     - ``resets``, ``violations``
+     - ``reset_core``, ``reset_ring``, ``reset_both``, ``reset_sweep``,
+       ``violations``
    * - 6
      - Two reads name one bank in one cycle, which a single-port bank can't
        serve.
@@ -166,8 +167,8 @@ requirements, before the RTL existed. Each held for the plan as written.
      - Two plain flip-flops follow each reset synchronizer, and only their
        output resets other logic. Handshake pulses are masked while either
        domain's reset copy is low.
-     - ``resets``: a ring reset swept over every cycle of a register access;
-       a timed reset in static timing
+     - ``reset_ring``: a ring reset swept over a register write; the reset's
+       assertion timed in static timing
    * - 13
      - The neighbor leaves reset a few cycles after the slice and misses the
        first credit pulses, so the lane runs below one cell a cycle or never
@@ -176,7 +177,8 @@ requirements, before the RTL existed. Each held for the plan as written.
      - Initial credits are issued in cycles 32 to 37 after the reset is
        released, and the port contract requires the neighbor to count from
        cycle 32.
-     - ``resets``: a neighbor that leaves reset 20 cycles late
+     - ``reset_core``, ``reset_both``: the neighbor counts credits only from
+       cycle 32
    * - 14
      - Two slices' replies meet on the ring, which has no stall, when the
        controller keeps two requests outstanding.
@@ -190,7 +192,7 @@ requirements, before the RTL existed. Each held for the plan as written.
      - Serious
      - The ring node keeps a pending flag that only the ring reset clears,
        and replies with the error flag when it sees the core reset.
-     - ``resets``: a core reset swept over every cycle of a register access
+     - ``reset_sweep``: a core reset swept over every cycle of a register access
    * - 16
      - A read of a free address lowers a count at 255, two writes are
        granted, the second finds no address and is dropped, and the read's

@@ -121,8 +121,12 @@ one bank (a contract violation)         free nothing, leave the fill count uncha
                                         no egress valid and are each counted in COLLISION.
 A read names a free address             Nothing is read or freed, no egress valid is given,
                                         the fill count is corrected and FREEREAD counts it.
-Two reads in flight name one address    The first frees it. The second finds it free and
-(a repeated pointer)                    is handled as a read of a free address.
+                                        In an empty bank the count reads 511 and the bank
+                                        is full until the correction lands 6 cycles later.
+Two reads in flight name one address    The first frees it. The second finds the address
+(a repeated pointer)                    as it stands when it reaches the bank: free, and so
+                                        handled as a read of a free address, or holding a
+                                        cell written there in between, which it reads.
 A write finds no free address           The cell is dropped, no pointer is returned, the
                                         bank's fill count is corrected and WRITEDROP counts
                                         it. This needs an earlier read of a free address.
@@ -249,10 +253,12 @@ Port                           First transfer after the reset ends
                                earlier ones are refused with the error flag
 ``ring_in`` (ring reset)       The first message after an idle beat whose
                                header arrives from ring cycle 5 after
-                               ``ring_rst_n`` rises
+                               ``ring_rst_n`` rises. A header in cycle 4 may
+                               be served or discarded whole
 =============================  ==============================================
 
-A core reset stops every core port within two cycles of ``rst_n`` falling.
+A core reset stops every core port by the third rising edge of ``clk`` after
+``rst_n`` falls.
 From then until its end no credit, egress valid or pointer-return valid is
 given, and ingress cells and read pointers are ignored. Every cell held in the
 slice is lost, every bank is empty after the reset, and every counter and
