@@ -142,7 +142,7 @@ class Script:
             self.bank_pool = [[] for _ in range(BANKS)]
         if not reset and self.model.pin_low:
             self.release = cycle
-            self.count_from = cycle + CREDIT_START
+            self.count_from = cycle + CREDIT_START - 1
 
         arrived = self.arrivals.pop(cycle, [0] * LANES)
         for lane in range(LANES):
@@ -569,7 +569,7 @@ def random_state(s, cycles):
 def first_accesses(s, fast_lane):
     """Read at cycle 8 and a cell right after the first credit."""
     s.tick()
-    while s.cycle < s.release + READ_START:
+    while s.cycle < s.release + READ_START - 1:
         s.tick()
     bank = s.rng.randrange(BANKS)
     s.tick(reads=[None, pointer(bank, s.rng.randrange(ADDRESSES)), None, None])

@@ -13,6 +13,9 @@ CREDITS = 6
 CREDIT_START = 32
 READ_START = 8
 
+# The cycle in which rst_n rises is cycle 1 of the port contract, because the
+# pin is sampled high at the edge that ends it.
+
 # The ports may still move in the cycle in which rst_n falls and in the two
 # after it, because the reset reaches the logic through two plain stages.
 STOP_CYCLES = 3
@@ -151,7 +154,7 @@ class SliceModel:
         return value
 
     def in_reset(self):
-        return self.pin_low or (self.rise is not None and self.cycle < self.rise + READ_START)
+        return self.pin_low or (self.rise is not None and self.cycle < self.rise + READ_START - 1)
 
     def stopping(self):
         return self.fall is not None and self.fall <= self.cycle < self.fall + STOP_CYCLES
@@ -230,7 +233,7 @@ class SliceModel:
         elif not reset and self.pin_low:
             self.pin_low = False
             self.rise = cycle
-            self.credit_start = cycle + CREDIT_START
+            self.credit_start = cycle + CREDIT_START - 1
 
         credit = list(self.credit_reg)
         if self.credit_start is not None and self.credit_start <= cycle < self.credit_start + CREDITS:

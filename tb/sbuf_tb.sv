@@ -439,7 +439,7 @@ module sbuf_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (unknown || ig_credit[lane] !== 1'b1)
         continue;
-      if (!pin_plan || line < release_cycle + CREDIT_START)
+      if (!pin_plan || line < release_cycle + CREDIT_START - 1)
         fail($sformatf("cycle %0d: credit on lane %0d before cycle %0d after the core reset",
                        line, lane, CREDIT_START));
       usable[lane]++;
@@ -447,6 +447,9 @@ module sbuf_tb;
         fail($sformatf("cycle %0d: lane %0d returned more than %0d credits", line, lane, CREDITS));
     end
   endtask
+
+  // The line in which rst_n rises is cycle 1 of the port contract, because
+  // the pin is sampled high at the edge that ends it.
 
   // Inputs are driven and outputs sampled at the falling edge, half a cycle
   // from either rising edge, so gated clocks in the slice race nothing.
@@ -456,7 +459,7 @@ module sbuf_tb;
     @(negedge clk);
     unknown = (flags & FLAG_UNKNOWN) != 0;
     follow_reset_flag((flags & FLAG_RESET) != 0, line_cycle);
-    operating = pin_plan && line_cycle >= release_cycle + READ_START;
+    operating = pin_plan && line_cycle >= release_cycle + READ_START - 1;
     if (!unknown) begin
       check_outputs(line_cycle);
       observe_returns(line_cycle);
