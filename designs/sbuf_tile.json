@@ -2,8 +2,6 @@
   "top": "sbuf_tile",
   "files": [
     "rtl/sbuf_clock_gate.sv",
-    "rtl/sbuf_sync.sv",
-    "rtl/sbuf_reset_sync.sv",
     "rtl/sbuf_sram.sv",
     "rtl/sbuf_bank.sv",
     "rtl/sbuf_tile.sv"
@@ -24,12 +22,8 @@
   "bench": {
     "top": "sbuf_tb",
     "files": [
-      "rtl/sbuf_clock_gate.sv",
       "rtl/sbuf_sync.sv",
       "rtl/sbuf_reset_sync.sv",
-      "rtl/sbuf_sram.sv",
-      "rtl/sbuf_bank.sv",
-      "rtl/sbuf_tile.sv",
       "rtl/sbuf_ingress.sv",
       "rtl/sbuf_read_cmd.sv",
       "rtl/sbuf_matcher.sv",

@@ -59,8 +59,26 @@ Module                     Level  Function
 
 BANKS_PER_TILE is 4. The pointer's four bank bits name at most 16 banks, so 5
 is out of reach at this interface, and 3 would leave 24 SRAMs and 12 banks,
-below the capacity of 256 cells in each of 16 banks. The trial counts of the
-first synthesis are recorded in section 8.
+below the capacity of 256 cells in each of 16 banks.
+
+The first synthesis of each level, mapped to ASAP7 LVT cells at SS before
+scan, buffering and placement, gave the counts below.
+
+==========================  ==========  ===========  ============  =========
+Level                       Estimate    Synthesized  Flip-flops    SRAMs
+==========================  ==========  ===========  ============  =========
+``sbuf_tile`` (each)        26,000      18,356       3,268         8
+``sbuf_slice`` (own cells)  19,000      36,196       15,948        0
+Total (top and 4 tiles)     123,000     109,620      29,020        32
+==========================  ==========  ===========  ============  =========
+
+BANKS_PER_TILE = 3 would bring the total further from 123,000, and 5 is out of
+reach, so 4 stands. The planned sizes are corrected to these counts. The
+top's own count is nearly twice the estimate, because the register list of
+section 3 holds about 16,000 flip-flops (ingress buffers of 6 cells on four
+lanes alone hold 6,528), and the tile's is lower, because its banks hold
+little logic beside the bitmaps. No logic was added or removed to reach an
+estimate.
 
 3 Pipeline
 ==========
@@ -134,7 +152,10 @@ At the end of cycle m each count becomes
 ``count[b] + grant[b] - busy[b] + read_fix[b] - write_fix[b]``
 
 where ``read_fix`` and ``write_fix`` are the corrections of section 3.5 that
-arrive in cycle m. The full flags, levels and occupancy are registered from
+arrive in cycle m. The count is 9 bits wide and wraps. A read of a free
+address in an empty bank makes it 511, which reads as full until the
+correction lands, and a count can reach 257 between a read correction and
+the write correction that matches it. The full flags, levels and occupancy are registered from
 the same cycle's grants, reads and corrections, so a bank at 255 cells that
 is granted is full in cycle m + 1, and a full bank that is read is not. Any
 count of 256 or more is full.
@@ -147,6 +168,9 @@ grant register, so the credit loop runs from the neighbor's sight of a credit
 through its turn-around T, the ingress port register, the buffer write, the
 grant register and the credit port register: T + 4 cycles. The neighbor's
 turn-around is T = 2 cycles, so D = 6 keeps one cell a cycle on every lane.
+T must be at least 2. With a shorter turn-around a credit for a granted cell
+could fall in the cycle of the last initial credit, and one credit would be
+lost, although the buffer still could not overflow.
 
 The buffer learns of a grant from the grant register and advances its read
 pointer one cycle later. It therefore presents both its head and the entry
@@ -172,7 +196,15 @@ corrections then cancel. At most one correction reaches a bank in a cycle,
 because reads and writes of one bank come in different cycles.
 
 The fill count equals the number of set bits of its bank's bitmap whenever no
-grant, read or correction of that bank is in flight.
+grant, read or correction of that bank is in flight. The RTL asserts this for
+every bank that no grant or read has touched at M in the current cycle and
+the five before it, which is exactly the time from M to the correction.
+
+The command stations carry 16 valid bits and 1,072 data bits (read address
+32, read bank 8, write bank 8, write data 1,024), and the return stations 8
+valid bits and 1,056 data bits. The egress and pointer-return port registers
+are ungated and not reset, and egress data reads zero on a lane without a
+valid bit.
 
 3.6 Data combine and clock gating
 ---------------------------------
