@@ -236,7 +236,11 @@ chain k of tile t.
 4.1 Reset lengths and the first transfers
 -----------------------------------------
 
-Each reset must be held low for at least 40 ns with both clocks running. The
+Each reset must be held low for at least 40 ns with both clocks running.
+Ports and register contents are defined only once both resets have been held
+so after power-up. Before that, the handshake's edge detectors, which have no
+reset, may start one false register access, possibly a write, which the core
+reset then overrides. The
 table below gives, for each reset alone, when each port takes transfers again.
 Cycle numbers count edges of the port's own clock after the reset is sampled
 high.

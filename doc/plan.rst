@@ -300,3 +300,110 @@ derate and every figure that rests on it is an estimate. A bank is two macros
 that share one address, one holding bits 127:0 and the other bits 255:128.
 The kit's model ORs a write into the old word, and the SRAM wrapper's
 simulation model writes plainly.
+
+7 Floorplan
+===========
+
+7.1 Bank tile
+-------------
+
+The tile's outline follows from its SRAM row and from 53% utilization of the
+core at the first synthesis. The figures are given below.
+
+===============================  ==========  ====================================
+Quantity                         Value       Derivation
+===============================  ==========  ====================================
+SRAM row                         161.76 um   8 x 16.72 um and 4 bank channels
+Bank channel                     7.0 um      Pins of a pair face each other
+Port strip                       18.384 um   Spine-facing edge, port registers
+Tile width                       180.144 um  Row and strip, 417 x 0.432 um
+Cells and SRAMs                  13,746 um2  First synthesis, 11,236 um2 SRAM
+Tile height                      146.88 um   53% of a core 1.08 um inside
+Core utilization at floorplan    53%         (cells + SRAMs) / core
+===============================  ==========  ====================================
+
+The eight SRAMs stand in one row along the north edge, at R0 and MY only, so
+their M4 pins are reached from the side as the macro is drawn. A bank's two
+SRAMs face each other across its bank channel, pairs stand back to back, and
+every bank channel opens south onto the logic region. Nets leave a channel on
+M3 and M5, so no bank's nets cross another bank. The logic region under the
+row holds the input and output registers, the write selects, the bitmaps and
+the lane combine.
+
+Every tile pin sits on the spine-facing edge (east at R0) on M4 and M6, on
+tracks and clear of the M6 straps. The width is a multiple of 0.432 um, so a
+mirrored copy keeps its sites and tracks. Signals route on M2 to M6. The grid
+has M1 and M2 rails and M5 and M6 straps at a pitch of 5.4 um, and the
+tile's supply pins are on M6.
+
+7.2 Slice
+---------
+
+The slice's outline is derived below from the tile's.
+
+===============================  ==========  ====================================
+Quantity                         Value       Derivation
+===============================  ==========  ====================================
+Spine                            69.984 um   One read bus and the write bus,
+                                             plan review finding 9
+Die width                        430.272 um  2 tiles, spine, core margins
+South band                       43.2 um     Ports, ingress, matcher, egress
+Channel, south to north tile     8.64 um     At most 12 um, on the 8.64 um grid
+Die height                       346.68 um   Band, 2 tiles, channel, margins
+===============================  ==========  ====================================
+
+The tiles stand as SW and NW at R0 west of the spine, and SE and NE at MY east
+of it, so every tile's pins face the spine. The south band under the south
+pair holds the port registers, the ingress buffers, the matcher, the egress
+combine and the pointer return. The pins on the south edge follow the
+neighbor's order from west to east: lane 0 ingress (data, tag, valid,
+credit), lane 0 egress, lane 1 likewise, then clocks, resets and scan at the
+spine foot, lanes 2 and 3, and last the read-pointer and pointer-return
+buses. Ring ports sit on the north edge over the spine. Signals route on M2
+to M7, where M7 crosses the tiles. The grid has M1 and M2 rails, M5 straps
+in the top's own rows, and M8 and M9 straps at a pitch of 21.6 um that reach
+down to the tiles' M6 straps.
+
+8 Budgets
+=========
+
+8.1 Core cycle
+--------------
+
+The core cycle is 1111 ps. After 33 ps of setup uncertainty, 5% OCV, about
+70 ps of clock to output and 20 ps of setup, about 920 ps remain for logic
+and wire at SS. The matcher's path from its registered state to the grant,
+count, level and occupancy registers is the longest by design.
+
+8.2 Tile port budgets
+---------------------
+
+The tile's ports are timed against the top's stations, and the budgets below
+are what the top's side of each path may use.
+
+=============================  ===========  ====================================
+Ports                          Budget       Top's side of the path
+=============================  ===========  ====================================
+``wr_*``, ``rd_*`` (in)        650 ps       Station register in the spine, up to
+                                            about 150 um of wire to the pin
+``rst_n`` (in)                 550 ps       Plain reset stage in the south band
+``rdata_*``, ``alloc_*`` (out) 600 ps       AND-OR with the facing tile, then the
+                                            return station
+``scan_*``                     500 ps       Idle in functional mode
+=============================  ===========  ====================================
+
+The tile's side then keeps about 400 ps from pin to register, which covers the
+port strip and the clock-gate enables of the input register.
+
+8.3 Static IR drop
+------------------
+
+The limit of 3% of the supply per rail is shared between the levels, 0.5%
+inside a tile and 2.5% at the top, because the drops add. Each SRAM is taken
+as 4 mW.
+
+8.4 Threshold voltage
+---------------------
+
+Synthesis maps to LVT cells. Timing repair may use SLVT cells, which are held
+to 32% of the cells of each level.

@@ -73,6 +73,9 @@ class Script:
         self.pool = {}
         self.bank_pool = [[] for _ in range(BANKS)]
         self.stats = defaultdict(int)
+        self.grant_cycles = defaultdict(list)
+        self.busy_cycles = defaultdict(list)
+        self.fix_cycles = defaultdict(list)
 
     @property
     def cycle(self):
@@ -224,11 +227,32 @@ class Script:
             self.stats["stall with no bank eligible"] += 1
         granted = order[:occupied]
         for bank in granted:
+            self.grant_cycles[bank].append(self.cycle)
             if model.count[bank] == ADDRESSES - 1:
                 self.stats["grant at 255"] += 1
         for bank in range(BANKS):
+            if model.busy[bank]:
+                self.busy_cycles[bank].append(self.cycle)
             if model.busy[bank] and model.count[bank] >= ADDRESSES:
                 self.stats["read of a full bank"] += 1
+
+        # Corrections that land in this cycle
+        for kind, _, bank, outcome in model.results.get(self.cycle, []):
+            if outcome is None:
+                self.fix_cycles[kind, bank].append(self.cycle)
+                if bank in granted:
+                    self.stats[f"grant at {kind} fix"] += 1
+                if model.busy[bank]:
+                    self.stats[f"read at {kind} fix"] += 1
+
+    def near_write_fix(self, bank, events, reach=2):
+        """Offsets of events from the write corrections of a bank, within reach."""
+        offsets = set()
+        for fix in self.fix_cycles["write", bank]:
+            for cycle in events[bank]:
+                if abs(cycle - fix) <= reach:
+                    offsets.add(cycle - fix)
+        return offsets
 
     # Sequences
 
@@ -332,6 +356,63 @@ def fill_until_stalled(s, limit=1400):
     raise ModelError("slice did not fill")
 
 
+# Cycles, counted from the first read of the repeated pointer, of the two
+# further reads of the bank. The first pair puts the refill grant into the
+# cycle of the write correction, and the others move it or a read around it.
+DROP_ON_FIX = (7, 8)
+DROP_AROUND_FIX = ((6, 7), (8, 9), (5, 6), (9, 10))
+
+
+def write_drop(s, bank, reads_at):
+    """Drop a write into a full bank with a repeated pointer, then refill it.
+
+    The slice must be stalled with every bank full. The pointer is read in
+    cycles 0 and 1, the bank is granted twice from cycle 3, and the second
+    write finds no address, so its correction lands in cycle 10.
+    """
+    target = s.pick(bank)
+    schedule = {0: [(bank % LANES, target)], 1: [((bank + 1) % LANES, target)]}
+    for index, offset in enumerate(reads_at):
+        schedule.setdefault(offset, []).append(((bank + 2 + index) % LANES, None))
+
+    for offset in range(max(schedule) + 1):
+        reads = [None] * LANES
+        for lane, ptr in schedule.get(offset, []):
+            reads[lane] = ptr if ptr is not None else s.pick(bank)
+        s.tick(send=ALL_LANES, reads=reads)
+    fill_until_stalled(s)
+
+
+def address_sweep(s):
+    """Read every address of every bank of a full slice, each followed by a lower one.
+
+    The refill takes the lower address first and must then find the higher one
+    by the bitmap search, so the pointers returned show whether the first read
+    freed exactly its own address.
+    """
+    waiting = [s.rng.sample(range(1, ADDRESSES), ADDRESSES - 1) for _ in range(BANKS)]
+    groups = [list(range(first, first + LANES)) for first in range(0, BANKS, LANES)]
+    while any(waiting):
+        for group in groups:
+            pairs = {}
+            for bank in group:
+                high = next((a for a in waiting[bank] if pointer(bank, a) in s.pool), None)
+                if high is None:
+                    continue
+                lower = [p for p in s.bank_pool[bank] if (p & 0xFF) < high]
+                if lower:
+                    waiting[bank].remove(high)
+                    pairs[bank] = (pointer(bank, high), s.rng.choice(lower))
+            lanes = s.rng.sample(range(LANES), LANES)
+            for step in range(2):
+                reads = [None] * LANES
+                for lane, bank in zip(lanes, group):
+                    if bank in pairs:
+                        reads[lane] = pairs[bank][step]
+                s.tick(send=ALL_LANES, reads=reads)
+                s.stats["sweep reads"] += len(pairs)
+
+
 def test_workload():
     s = Script(11)
     s.start()
@@ -383,6 +464,15 @@ def test_nearfull():
     s.traffic(200, reads=(4,))
     s.traffic(150, send_rate=0.0, reads=(4,))
     s.traffic(100, reads=(3, 4))
+    s.settle()
+    s.check()
+
+    # Every address freed just ahead of a lower one
+    fill_until_stalled(s)
+    address_sweep(s)
+    fill_until_stalled(s)
+    s.check([REG_STATUS, REG_FREEREAD, REG_WRITEDROP] + [REG_FILL + b for b in range(BANKS)])
+    s.drain()
     s.settle()
     s.check()
     return s
@@ -471,6 +561,29 @@ def test_violations():
     s.check([REG_STATUS, REG_FILL + 9, REG_FREEREAD, REG_WRITEDROP])
 
     # Every address comes back
+    s.drain()
+    s.settle()
+    s.check()
+
+    # Write drops on every bank, refill grants around the correction
+    fill_until_stalled(s)
+    drops = s.model.writedrop
+    for bank in range(BANKS):
+        write_drop(s, bank, DROP_ON_FIX)
+        write_drop(s, bank, DROP_AROUND_FIX[bank % len(DROP_AROUND_FIX)])
+    if s.model.writedrop != drops + 2 * BANKS:
+        raise ModelError("a planned write drop did not happen")
+    for bank in range(BANKS):
+        if 0 not in s.near_write_fix(bank, s.grant_cycles):
+            raise ModelError(f"bank {bank} is never granted in the cycle of its write correction")
+    granted = set().union(*(s.near_write_fix(b, s.grant_cycles) for b in range(BANKS)))
+    read = set().union(*(s.near_write_fix(b, s.busy_cycles, reach=0) for b in range(BANKS)))
+    if not {-2, -1, 0, 1, 2} <= granted or 0 not in read:
+        raise ModelError("grants and reads do not cover the cycles around the write correction")
+    s.settle()
+    s.check([REG_STATUS, REG_FREEREAD, REG_WRITEDROP] + [REG_FILL + b for b in range(BANKS)])
+
+    # Every address comes back once more
     s.drain()
     s.settle()
     s.check()
