@@ -119,9 +119,10 @@ Case                                    Outcome
 Two or more reads in one cycle name     The lowest lane is served. The others read nothing,
 one bank (a contract violation)         free nothing, leave the fill count unchanged, give
                                         no egress valid and are each counted in COLLISION.
-A read names a free address             Nothing is read or freed, no egress valid is given,
-                                        the fill count is corrected and FREEREAD counts it.
-                                        In an empty bank the count reads 511 and the bank
+A read names an address that is free    Nothing is read or freed, no egress valid is given,
+when it reaches the bank, 4 cycles      the fill count is corrected and FREEREAD counts it.
+after it is presented                   A read whose address a write takes first reads and
+                                        frees that cell. In an empty bank the count reads 511 and the bank
                                         is full until the correction lands 6 cycles later.
 Two reads in flight name one address    The first frees it. The second finds the address
 (a repeated pointer)                    as it stands when it reaches the bank: free, and so

@@ -407,3 +407,273 @@ as 4 mW.
 
 Synthesis maps to LVT cells. Timing repair may use SLVT cells, which are held
 to 32% of the cells of each level.
+
+9 Protocol models
+=================
+
+Two Murphi models, written from this plan alongside the RTL, check the
+slice's protocols cycle by cycle. ``alloc.m`` follows the allocation pipeline from
+the read command and the matcher to the banks and back to the corrections.
+``credit.m`` follows the credit link between the neighbor and one ingress
+lane. ``make model`` generates each checker with rumur, compiles it with
+``cc -O2 -mcx16 -pthread`` and runs it on four threads with a limit of 300 s.
+A model fails on any error, on a cover that is never reached, or on the time
+limit. The models run outside CI.
+
+9.1 Allocation model
+--------------------
+
+9.1.1 Content
+~~~~~~~~~~~~~
+
+Every cycle of the model is one core cycle. In it the queue manager presents
+up to one read a lane, cells may arrive on each lane, and the slice performs
+the read collision, the matcher, the bank accesses at B, the corrections at E
+and the updates of the fill counts and full flags. Commands move through the
+stages P, M, S, T, B, O and R with the timing of section 3.1, so a
+read presented in cycle n lowers its count at the end of n + 1, reaches its
+bank in n + 4 and has its correction applied in n + 7. A write granted in
+cycle m reaches its bank in m + 3 and reaches E in m + 6, where its pointer
+is registered or its correction applied. The matcher is the one of section 3.3, with the coarse
+level scaled to the bank's capacity, so that at two addresses every count is
+a level of its own.
+
+The size is the smallest at which every kind of request meets another one,
+and the limits on commands in flight keep the run within five minutes. Both
+are listed below.
+
+=====================  ==========  ==========================================
+Parameter              Value       Reason
+=====================  ==========  ==========================================
+Lanes                  2           Two reads can name one bank, and a lane
+                                   can be stalled behind a lower one
+Banks                  3           Two reads can make two banks busy while a
+                                   third is granted
+Addresses a bank       2           A bank can fill, and a bank one short of
+                                   full has one free address to read
+Reads in flight        2           Reads from P until they leave, an
+                                   unserved read until its correction
+Writes and cells       2           Writes from M until E, with cells waiting
+                                   for a grant
+Misuse reads           1           Misuse reads between P and B at a time
+=====================  ==========  ==========================================
+
+A misuse read is a read of a pointer that the queue manager does not hold: a
+repeated pointer or a read of a free address. It is chosen freely among the
+free addresses and the addresses whose first read is still on its way to the
+bank. Of two reads that name one bank in one cycle, the higher lane's read
+loses.
+
+9.1.2 Properties
+~~~~~~~~~~~~~~~~
+
+The properties are listed below. All of them hold.
+
+===============================================  =============================
+Property                                         Form
+===============================================  =============================
+No bank is read and written in one cycle         Assertion where a grant
+                                                 meets a read of its stage
+Each fill count equals the bitmap's set bits,    Invariant
+plus the writes and less the reads in flight
+before B, plus the dropped writes and less the
+unserved reads from B to their correction
+Each fill count equals its bitmap when no        Invariant
+command of the bank is in flight
+Each full flag equals ``count >= capacity``,     Invariant
+where a count below zero counts as full
+Every allocated address has exactly one holder   Invariant
+(the queue manager, a write returning its
+pointer, or a read on its way to the bank), and
+a free address has none
+A returned pointer names an allocated address    Assertion at E
+that the queue manager does not already hold
+A write is dropped only after a misuse read      Assertion at B
+A stalled lane has no quiet bank with a free     Assertion at the matcher
+address left to it
+===============================================  =============================
+
+The covers below are reached, so the checks are not vacuous: a write
+dropped, a write dropped one cycle behind a stored write to the same bank, a
+count below zero, a count above capacity, and a full bank. The second cover
+is the case of the plan review (item 4): a bank one short of full, a misuse
+read of its free address, and two writes granted to it in successive cycles
+before the correction lands. The first write takes the address, the second
+is dropped, and both corrections leave the count equal to the bitmap.
+
+9.1.3 Result
+~~~~~~~~~~~~
+
+The run is summarized below.
+
+==========  ==========  ===========  =======
+Model       States      Rules fired  Time
+==========  ==========  ===========  =======
+alloc.m     1,958,334   15,015,706   182 s
+==========  ==========  ===========  =======
+
+9.1.4 Decisions
+~~~~~~~~~~~~~~~
+
+The model differs from the slice in the ways listed below. Each one either
+gives the queue manager more freedom than it has or removes only copies of
+states that behave alike.
+
+- The queue manager may present a returned pointer in the cycle in which it
+  appears at the port, one cycle earlier than it could. A read that loses a
+  collision goes back to it at once.
+- A served read leaves the model at B, because egress data is not modelled.
+- Commands are kept by bank rather than by lane after P, because no two
+  commands of one stage name one bank and a lane's number matters only to
+  the matcher.
+- A single waiting cell or a single read is placed on lane 0, and reads of
+  two banks are taken in one lane order.
+- A misuse read of an allocated address whose pointer is on its way back
+  always frees that cell (section 9.1.5), so it is not chosen.
+- Runs in which a misuse read frees a cell are not followed further. From
+  then on the queue manager holds a pointer to a free address, which is the
+  misuse case again.
+- No-deadlock is checked as the stall assertion. A rumur liveness property
+  was tried and its proof did not finish within the time limit at this size.
+
+The model leaves out the egress data, the pointer's tag and lane, the
+registers and counters, resets, and a third read or write in flight. More
+banks, addresses or commands in flight take the run past five minutes.
+
+9.1.5 Findings
+~~~~~~~~~~~~~~
+
+**A read of a free address can free a new cell.** Whether a read's address
+is free is only known when the read reaches its bank. The failing trace,
+with the queue manager's read being a misuse, was as follows.
+
+=========  ====================================================================
+Cycle      Event
+=========  ====================================================================
+m          Bank 0 is empty. Lane 0 is granted bank 0, and the queue manager
+           presents a read of bank 0, address 0
+m + 3      The write takes address 0 of bank 0
+m + 4      The read reaches bank 0, finds address 0 set, reads the new cell and
+           frees it
+m + 7      The write's pointer reaches the queue manager and names a free
+           address
+=========  ====================================================================
+
+Rule: a read is served if its address is set in the bank's bitmap when the
+read reaches the bank in cycle n + 4. A read presented in cycle m or later,
+before the write's pointer has reached the queue manager, that names the
+address which a write granted in cycle m takes, returns that cell in cycle
+n + 8 and frees it, and FREEREAD does not count it. The queue manager must
+present only pointers that it holds, so this is outside the contract. The
+outcome table of the Interface Specification, section 2.6, states the rule.
+Test: the ``violations`` run has a repeated pointer that reaches its bank
+after a write has taken its address, with the egress data, the pointers and
+the counters checked against the reference model.
+
+**A fill count that stops at zero leaks.** A read of a free address in an
+empty bank lowers the count below zero. An RTL count that stops at zero
+keeps 0, and the read's correction then raises it to 1 with the bank empty,
+which the model reports at once. The trace is a single misuse read of an
+empty bank, whose correction in cycle n + 7 leaves the count at 1.
+
+Rule: the 9-bit fill count wraps. A value of 256 or more, which also holds a
+count wrapped below zero, is full. At most one command of a bank enters the
+pipeline in a cycle, and its correction comes six cycles after its count
+update, so the count stays between -6 and 262 and the two cases never meet.
+An empty bank that takes a read of a free address in cycle n is therefore
+busy in cycle n + 1, reads as full from n + 2 to n + 7, and can be granted
+again from n + 8. Test: the ``violations`` run reads a free address of an
+empty bank while cells wait, and every grant and the FILL registers are
+checked against the reference model.
+
+9.2 Credit model
+----------------
+
+9.2.1 Content
+~~~~~~~~~~~~~
+
+The model holds one lane at full depth, D = 6 with the neighbor's turn-around
+T = 2, so nothing is scaled. It contains the neighbor's credit count and its
+launch register, the ingress port register, the buffer of D entries with its
+read pointer one cycle behind the grant, the grant register with a stall
+chosen freely each cycle, the data register that takes the entry after the
+head when the lane was granted in the cycle before, and the credit port
+register. Each cell carries a tag so that the order of grants is checked.
+After a core reset the lane issues its D initial credits in cycles 32 to 37,
+and the neighbor leaves its own reset in any cycle up to 31, so that it
+counts from cycle 32. A core reset may fall in any cycle, and by the port
+contract it also clears the neighbor's count and its cell in flight. In
+eager runs the neighbor sends whenever it holds a credit and the lane is
+never stalled.
+
+9.2.2 Properties
+~~~~~~~~~~~~~~~~
+
+The properties are listed below. All of them hold.
+
+===============================================  =============================
+Property                                         Form
+===============================================  =============================
+A cell never arrives without a credit            Assertion at the port
+A credit never overflows the neighbor's count,   Assertions
+the lane's count of credits out, or the buffer
+A credit is never sent while the neighbor is in  Assertion
+reset
+An initial credit never falls in the cycle of a  Assertion
+returned credit
+Every credit is held exactly once (count, cell   Invariant
+in flight, buffer, grant, credit register, or
+an initial credit still to issue)
+Cells are granted in arrival order, each once    Assertion at the grant
+With no stall, a cell is at the port in every    Invariant in eager runs
+cycle from cycle 34 after reset
+The neighbor can always send again               Liveness
+===============================================  =============================
+
+The covers of a full buffer and of a stalled lane holding all D cells are
+reached.
+
+9.2.3 Result
+~~~~~~~~~~~~
+
+The run is summarized below.
+
+==========  ==========  ===========  =======
+Model       States      Rules fired  Time
+==========  ==========  ===========  =======
+credit.m    2,270       19,779       < 1 s
+==========  ==========  ===========  =======
+
+9.2.4 Decisions and findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset is one step of the model. The cycles between ``rst_n`` falling
+and the internal reset are left out, because everything that they touch is
+cleared. Only one lane is modelled, because lanes share no credit state.
+
+The model found no fault of the protocol. A neighbor that leaves reset in
+cycle 32, one cycle late, misses the credit of cycle 32, and the model
+reports a credit lost in the neighbor's reset. This confirms the contract
+of the Interface Specification, section 2.2. Test: a neighbor that starts
+counting in cycle 32 exactly and then sustains one cell a cycle.
+
+9.3 Faulty variants
+-------------------
+
+Each check was also run once on a faulty copy of its model, to show that it
+fails. These copies are not kept. They are listed below.
+
+===============================================  ==============================
+Fault                                            Check that failed
+===============================================  ==============================
+Full flag taken from the count before the        Stall assertion
+cycle's updates
+Fill count stopping at zero                      Fill count invariant
+Buffer of D = 5 entries                          One cell a cycle without
+                                                 stalls
+Neighbor counting from cycle 33                  Credit lost in the neighbor's
+                                                 reset
+Data register always taking the head entry       Order of grants
+Neighbor keeping its credits across a core       Every credit held once
+reset
+===============================================  ==============================

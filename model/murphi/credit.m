@@ -184,9 +184,8 @@ begin
   end;
   port := launch;
 
-  -- Neighbor sends
-  -- A credit seen in cycle c is counted at its end and spent in c + 1, and
-  -- the cell is at the port in c + 2, which is the turn-around T = 2.
+  -- The neighbor counts a credit seen in cycle c at the end of c, spends it
+  -- in c + 1 and presents the cell in c + 2, which is the turn-around T = 2.
   if !resetting & credits > 0 & send then
     launch.valid := true;
     launch.tag := next_tag;
