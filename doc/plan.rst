@@ -381,16 +381,16 @@ count, level and occupancy registers is the longest by design.
 The tile's ports are timed against the top's stations, and the budgets below
 are what the top's side of each path may use.
 
-=============================  ===========  ====================================
-Ports                          Budget       Top's side of the path
-=============================  ===========  ====================================
-``wr_*``, ``rd_*`` (in)        650 ps       Station register in the spine, up to
-                                            about 150 um of wire to the pin
-``rst_n`` (in)                 550 ps       Plain reset stage in the south band
-``rdata_*``, ``alloc_*`` (out) 600 ps       AND-OR with the facing tile, then the
-                                            return station
-``scan_*``                     500 ps       Idle in functional mode
-=============================  ===========  ====================================
+=================================  ========  ====================================
+Ports                              Budget    Top's side of the path
+=================================  ========  ====================================
+``wr_*``, ``rd_*`` (in)            650 ps    Station register in the spine, up to
+                                             about 150 um of wire to the pin
+``rst_n`` (in)                     550 ps    Plain reset stage in the south band
+``rdata_*``, ``alloc_*`` (out)     600 ps    AND-OR with the facing tile, then the
+                                             return station
+``scan_*``                         500 ps    Idle in functional mode
+=================================  ========  ====================================
 
 The tile's side then keeps about 400 ps from pin to register, which covers the
 port strip and the clock-gate enables of the input register.
