@@ -22,6 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
+# Functional mode holds both test inputs low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -22,6 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
+# Shift mode holds both test inputs high
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

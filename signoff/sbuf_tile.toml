@@ -53,6 +53,28 @@ name      = "alloc_*"
 modes     = ["func"]
 output_ns = [0.0, 0.600]
 
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.550]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+# Scan shift runs every port at half the shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
