@@ -25,6 +25,27 @@ name = "shift"
 sdc  = ["constraints/sbuf_slice.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Budgets of ports that are idle in a mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+# Scan shift runs every functional port at half the shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
