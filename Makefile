@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile
+# Figurine-SBUF implementation flow by level and stage
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+OPENROAD    := openroad -exit -no_init -threads 8
+BUILD       := build
+
+export FLOW_HOME
+
+-include model/murphi/model.mk
+-include ci.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+TILE_RTL    := rtl/sbuf_tile.sv rtl/sbuf_bank.sv rtl/sbuf_sram.sv rtl/sbuf_clock_gate.sv
+SLICE_RTL   := $(wildcard rtl/*.sv)
+
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+NLDM        := $(PLATFORM)/lib/NLDM
+LIBERTY     := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/platform/asap7_$(vt)_$(corner).lib))
+
+FLOW_COMMON := flow/platform.tcl $(LIBERTY)
+
+.SECONDARY: $(LIBERTY:.lib=.sig)
+
+# ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+
+# A stage depends on the signature of its inputs, which is rewritten only
+# when their content changes, so touching a file rebuilds nothing.
+define sign
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# $(call run,DESIGN,LOG,COMMAND)
+define run
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	if DESIGN=$(1) OUTPUT_DIR=$(BUILD)/$(1) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	  echo "   $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/$(2).log; \
+	else \
+	  tail -n 40 $(BUILD)/$(1)/$(2).log; echo "FAILED: $(1) $(2), see $(BUILD)/$(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+$(BUILD)/platform/asap7_%.sig: flow/merge_liberty.py FORCE
+	$(sign)
+
+$(BUILD)/platform/asap7_%.lib: $(BUILD)/platform/asap7_%.sig
+	$(PYTHON) flow/merge_liberty.py --name asap7_$* --output $@ \
+	  $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$*_nldm_2*.lib*))
+
+.PHONY: platform
+platform: $(LIBERTY)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(call level,PREFIX,DESIGN,RTL,VIEWS)
+define level
+$(BUILD)/$(2)/1_synth.sig: $(3) flow/synth.tcl flow/settings/$(2).tcl $(LIBERTY) FORCE
+	$$(sign)
+$(BUILD)/$(2)/1_synth.v: $(BUILD)/$(2)/1_synth.sig
+	$$(call run,$(2),1_synth,RTL_FILES="$(3)" yosys -c flow/synth.tcl)
+
+$(BUILD)/$(2)/2_floorplan.sig: $(BUILD)/$(2)/1_synth.v flow/floorplan.tcl flow/settings/$(2).tcl $(FLOW_COMMON) $(4) FORCE
+	$$(sign)
+$(BUILD)/$(2)/2_floorplan.odb: $(BUILD)/$(2)/2_floorplan.sig
+	$$(call run,$(2),2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/$(2)/2_pdn.sig: $(BUILD)/$(2)/2_floorplan.odb flow/pdn.tcl flow/settings/$(2).tcl $(FLOW_COMMON) FORCE
+	$$(sign)
+$(BUILD)/$(2)/2_pdn.odb: $(BUILD)/$(2)/2_pdn.sig
+	$$(call run,$(2),2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/$(2)/3_global_place.sig: $(BUILD)/$(2)/2_pdn.odb flow/global_place.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+	$$(sign)
+$(BUILD)/$(2)/3_global_place.odb: $(BUILD)/$(2)/3_global_place.sig
+	$$(call run,$(2),3_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/$(2)/3_scan.sig: $(BUILD)/$(2)/3_global_place.odb flow/scan.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+	$$(sign)
+$(BUILD)/$(2)/3_scan.odb: $(BUILD)/$(2)/3_scan.sig
+	$$(call run,$(2),3_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/$(2)/3_place.sig: $(BUILD)/$(2)/3_scan.odb flow/place.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+	$$(sign)
+$(BUILD)/$(2)/3_place.odb: $(BUILD)/$(2)/3_place.sig
+	$$(call run,$(2),3_place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/$(2)/4_cts.sig: $(BUILD)/$(2)/3_place.odb flow/cts.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+	$$(sign)
+$(BUILD)/$(2)/4_cts.odb: $(BUILD)/$(2)/4_cts.sig
+	$$(call run,$(2),4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/$(2)/3_place.png: $(BUILD)/$(2)/3_place.odb flow/picture.tcl
+	$$(call run,$(2),3_picture,xvfb-run -a openroad -no_init -gui flow/picture.tcl)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-scan $(1)-place $(1)-cts $(1)-picture $(1)-check
+$(1)-synth:        $(BUILD)/$(2)/1_synth.v
+$(1)-floorplan:    $(BUILD)/$(2)/2_floorplan.odb
+$(1)-pdn:          $(BUILD)/$(2)/2_pdn.odb
+$(1)-global-place: $(BUILD)/$(2)/3_global_place.odb
+$(1)-scan:         $(BUILD)/$(2)/3_scan.odb
+$(1)-place:        $(BUILD)/$(2)/3_place.odb
+$(1)-cts:          $(BUILD)/$(2)/4_cts.odb
+$(1)-picture:      $(BUILD)/$(2)/3_place.png
+
+$(1)-check: $(BUILD)/$(2)/3_place.odb
+	openroad -python -exit flow/check_floorplan.py --settings flow/settings/$(2).tcl \
+	  --floorplan $(BUILD)/$(2)/2_floorplan.odb --placed $(BUILD)/$(2)/3_place.odb
+endef
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+TILE_VIEWS := $(BUILD)/sbuf_tile/views/sbuf_tile.lef \
+              $(foreach corner,slow typical fast,$(BUILD)/sbuf_tile/views/sbuf_tile_$(corner).lib)
+
+$(eval $(call level,tile,sbuf_tile,$(TILE_RTL),))
+$(eval $(call level,slice,sbuf_slice,$(SLICE_RTL),$(TILE_VIEWS)))
+
+# Tile views for the slice from the tile with its clock tree, one corner a
+# session
+$(BUILD)/sbuf_tile/views/abstract.sig: $(BUILD)/sbuf_tile/4_cts.odb flow/abstract.tcl $(FLOW_COMMON) constraints/sbuf_tile.func.sdc FORCE
+	$(sign)
+
+$(TILE_VIEWS) &: $(BUILD)/sbuf_tile/views/abstract.sig
+	@mkdir -p $(BUILD)/sbuf_tile/views
+	$(call run,sbuf_tile,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,sbuf_tile,views_typical,VIEW_CORNER=typical $(OPENROAD) flow/abstract.tcl)
+	$(call run,sbuf_tile,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/abstract.tcl)
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The tile through placement, with the flow's own checks in every stage:
+# constraints that match nothing or leave an endpoint untimed, illegal
+# macros and unconnected supplies all stop it.
+.PHONY: ci-flow
+ci-flow: tile-place tile-check
+	openroad -python -exit flow/check_floorplan.py --settings flow/settings/sbuf_tile.tcl \
+	  --floorplan tests/cases/bad_tile.def --placed tests/cases/bad_tile.def --expect-failure
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/sbuf_tile $(BUILD)/sbuf_slice $(BUILD)/platform

@@ -1,0 +1,227 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macros, pins and tap cells of one level
+# ============================================================================
+
+set netlist $::env(OUTPUT_DIR)/1_synth.v
+source flow/platform.tcl
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc database_units {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Rails would sit on the die edge without the margin above and below
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+if {$design eq "sbuf_tile"} {
+  # Banks run west from the spine-facing edge, bank 0 nearest the spine. A
+  # bank's low SRAM stands west of its channel at MY and the high one east at
+  # R0, so both face the channel with their pins. The row stands on an M4
+  # track so that the SRAM pins do too.
+  set sram_width  16.72
+  set sram_height 84.0
+  set m4_pitch    [microns [[$tech findLayer M4] getPitch]]
+  set core_top    [expr {$die_height - $core_margin}]
+  set row_y       [expr {floor(($core_top - $sram_height) / $m4_pitch) * $m4_pitch}]
+  set row_east    [expr {$die_width - $port_strip}]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram_(lo|hi)} [$inst getName] -> bank half]} {
+      dict set srams $bank $half [$inst getName]
+    }
+  }
+
+  foreach bank [lsort -integer [dict keys $srams]] {
+    set bank_east [expr {$row_east - $bank * (2 * $sram_width + $bank_channel)}]
+    set high_x    [expr {$bank_east - $sram_width}]
+    set low_x     [expr {$high_x - $bank_channel - $sram_width}]
+    place_macro -macro_name [dict get $srams $bank lo]  -location [list $low_x  $row_y] -orientation MY -exact
+    place_macro -macro_name [dict get $srams $bank hi] -location [list $high_x $row_y] -orientation R0 -exact
+  }
+}
+
+if {$design eq "sbuf_slice"} {
+  # The south pair sits on the south band, the north pair one channel above
+  # it. West tiles stand at R0 and east tiles at MY, all facing the spine.
+  set tile_master  [[$block findInst [lindex $tile_instances 0]] getMaster]
+  set tile_width   [microns [$tile_master getWidth]]
+  set tile_height  [microns [$tile_master getHeight]]
+  set spine_west   [expr {($die_width - $spine_width) / 2 - $tile_width}]
+  set spine_east   [expr {($die_width + $spine_width) / 2}]
+  set north_y      [expr {$south_band + $tile_height + $tile_channel}]
+
+  foreach {name x y orientation} [list \
+      [lindex $tile_instances 0] $spine_west $south_band R0 \
+      [lindex $tile_instances 1] $spine_east $south_band MY \
+      [lindex $tile_instances 2] $spine_west $north_y    R0 \
+      [lindex $tile_instances 3] $spine_east $north_y    MY] {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro checks
+# ----------------------------------------------------------------------------
+
+set core   [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set macro_errors 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "ERROR: macro $name is not fixed"
+    incr macro_errors
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    puts "ERROR: macro $name stands at [$inst getOrient]"
+    incr macro_errors
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "ERROR: macro $name lies outside the core"
+    incr macro_errors
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      puts "ERROR: macros $name and [$other getName] overlap"
+      incr macro_errors
+    }
+  }
+}
+if {$macro_errors > 0} {
+  error "$macro_errors macro placement errors"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pin slots lie every other track of each pin layer, clear of the supply
+# straps on those layers, so the order survives mirroring of the level.
+proc pin_slots {layer_name low high} {
+  set layer  [$::tech findLayer $layer_name]
+  set grid   [$::block findTrackGrid $layer]
+  set slots  {}
+  set is_horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$is_horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  foreach position [lrange $tracks 0 end] {
+    set position [microns $position]
+    if {$position < $low || $position > $high} continue
+    if {[llength $slots] > 0 && $position - [lindex $slots end] < 1.9 * [microns [$layer getPitch]]} continue
+    set blocked 0
+    foreach {strap_low strap_high} [dict get $::strap_windows $layer_name] {
+      if {$position > $strap_low && $position < $strap_high} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      lappend slots $position
+    }
+  }
+  return $slots
+}
+
+proc ordered_pins {groups} {
+  set names {}
+  foreach group $groups {
+    set bits [get_ports $group]
+    set sorted [lsort -dictionary [lmap bit $bits {get_full_name $bit}]]
+    lappend names {*}$sorted
+  }
+  return $names
+}
+
+# Supply straps on pin layers, as windows of one period with clearance
+set strap_windows [dict create M4 {} M5 {} M6 {} M7 {}]
+foreach {layer_name offset width spacing pitch} $pin_layer_straps {
+  set clearance 0.08
+  set span [expr {($layer_name eq "M6" || $layer_name eq "M4") ? $die_height : $die_width}]
+  for {set start $offset} {$start < $span} {set start [expr {$start + $pitch}]} {
+    dict lappend strap_windows $layer_name \
+      [expr {$start - $clearance}] [expr {$start + 2 * $width + $spacing + $clearance}]
+  }
+}
+
+foreach {edge groups layers low high} $pin_edges {
+  set names [ordered_pins $groups]
+  set slots {}
+  foreach layer_name $layers {
+    foreach position [pin_slots $layer_name $low $high] {
+      lappend slots [list $position $layer_name]
+    }
+  }
+
+  # Side edges list their pins from north to south, the others from west
+  # to east.
+  set slots [lsort -real -index 0 $slots]
+  if {$edge in {east west}} {
+    set slots [lreverse $slots]
+  }
+  if {[llength $slots] < [llength $names]} {
+    error "$edge edge holds [llength $slots] pin slots for [llength $names] pins"
+  }
+
+  set count [llength $names]
+  for {set index 0} {$index < $count} {incr index} {
+    set slot [lindex $slots [expr {int($index * [llength $slots] / $count)}]]
+    lassign $slot position layer_name
+    set width [microns [[$tech findLayer $layer_name] getWidth]]
+    switch $edge {
+      east  { set location [list $die_width $position]; set size [list 0.24 $width] }
+      west  { set location [list 0 $position];          set size [list 0.24 $width] }
+      south { set location [list $position 0];          set size [list $width 0.24] }
+      north { set location [list $position $die_height]; set size [list $width 0.24] }
+    }
+    place_pin -pin_name [lindex $names $index] -layer $layer_name \
+      -location $location -pin_size $size -force_to_die_boundary -placed_status
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tap cells and keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows are cut around every macro by the keep-out, which also clears the
+# bank channels of rows.
+lassign $macro_keepout keepout_x keepout_y
+tapcell \
+  -distance       25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x   $keepout_x \
+  -halo_width_y   $keepout_y
+
+report_design_area
+
+write_db $output/2_floorplan.odb

@@ -1,0 +1,137 @@
+# ============================================================================
+# sbuf_slice.tcl
+# Flow settings of the slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_period      1111
+set synth_driver      BUFx2_ASAP7_75t_L
+set synth_load        3.9
+set blackbox_modules  {sbuf_tile}
+set blackbox_liberty  [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
+
+# DFFHQx4 and the negative-edge flops have no scan twin, and the clock gates
+# come only from the RTL's own wrapper.
+set synth_dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*  SDF*  ICG*  DFFHQx4*  DFFLQ*  DHL*  DLL*
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func          constraints/sbuf_slice.func.sdc
+set sdc_shift         constraints/sbuf_slice.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Views of this level
+# ----------------------------------------------------------------------------
+
+set tile_views        build/sbuf_tile/views
+set level_lefs        [list $tile_views/sbuf_tile.lef]
+set level_liberty     [list slow    [list $tile_views/sbuf_tile_slow.lib] \
+                            fast    [list $tile_views/sbuf_tile_fast.lib] \
+                            typical [list $tile_views/sbuf_tile_typical.lib]]
+set extra_dont_use    {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Two tile widths and the spine, and two tile heights over the south band
+# with one channel. Tiles stand on multiples of 8.64 um in y, the north pair
+# flush with the core, and the spine keeps mirrored tiles on the tracks of
+# every layer.
+set die_width         430.272
+set die_height        346.68
+set core_margin       1.08
+set spine_width       69.984
+set south_band        43.2
+set tile_channel      8.64
+set tile_instances    {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
+set macro_keepout     {1.08 4.32}
+
+set pin_edges {
+  south
+  {ig0_data* ig0_tag* ig0_valid ig0_credit eg0_data* eg0_valid
+   ig1_data* ig1_tag* ig1_valid ig1_credit eg1_data* eg1_valid
+   clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in* scan_out*
+   ig2_data* ig2_tag* ig2_valid ig2_credit eg2_data* eg2_valid
+   ig3_data* ig3_tag* ig3_valid ig3_credit eg3_data* eg3_valid
+   rd0_* rd1_* rd2_* rd3_* pr0_* pr1_* pr2_* pr3_*}
+  {M5 M7}
+  1.0 429.27
+  north
+  {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+  {M5 M7}
+  190.0 240.27
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 serves the top's own rows and stops at the tiles. M8 and M9 cross
+# everything. M9 reaches down to the tiles' M6 straps, which cross it, and M8
+# to the top's M5 straps, which leaves M6 and M7 to signals. Cut pitches
+# keep the stacked vias at the deck's spacing.
+set rail_width        0.018
+set supply_pin_layers {M9}
+
+set core_straps {
+  M5 {width 0.12  spacing 0.072 pitch 10.8 offset 1.500 options {}}
+  M8 {width 1.6   spacing 0.4   pitch 21.6 offset 4.000 options {}}
+  M9 {width 1.6   spacing 0.4   pitch 21.6 offset 4.000 options {}}
+}
+set core_connects {
+  M1 M2 {}
+  M2 M5 {}
+  M5 M8 0.078
+  M8 M9 0.114
+}
+set macro_connects {
+  sbuf_tile M6 M9 0.114
+}
+
+# Pins keep clear of the M5 straps: layer, offset, width, spacing, pitch
+set pin_layer_straps  {M5 1.500 0.12 0.072 10.8}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer   M4
+set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set placement_density 0.60
+set placement_padding 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 27 to 50 belong to the tiles and pass through them
+set scan_chains              {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25} ring_clk {26}}
+set scan_sweep               south
+set scan_band                10.0
+set synchronizer_first_stage *.meta_reg
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_cluster_size     24
+set clock_cluster_diameter 50
+set hold_margin            15
+set late_clock_macros      {fakeram_256x128}
