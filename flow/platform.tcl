@@ -120,7 +120,10 @@ proc read_constraints {sdc {free_test_inputs 1}} {
     }
   }
 
-  if {![check_setup -verbose]} {
+  # The asynchronous resets carry a maximum delay and no input delay, so that
+  # one category of check_setup is left out.
+  if {![check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints \
+          -loops -generated_clocks -no_output_delay]} {
     error "check_setup fails on $sdc"
   }
 }

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. README.rst
+.. Table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own where it changed the plan or the flow. Timing is setup at
+SS with 5% OCV and 33 ps of uncertainty. Before the clock tree the clocks are
+ideal and hold is not judged. Figures that rest on the SRAM's typical-only
+view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile-place-1
+     - sbuf_tile
+     - 13ad290
+     - Detailed placement
+     - +24.8
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 14,365 (55%)
+   * - tile-groute-1
+     - sbuf_tile
+     - 13ad290
+     - Global route (trial)
+     - not read
+     - not read
+     - not judged
+     - 10,791
+     - not routed
+     - 14,365
+   * - slice-place-1
+     - sbuf_slice
+     - 13ad290
+     - Detailed placement
+     - -409.1
+     - -7,718
+     - not judged
+     - not routed
+     - not routed
+     - 114,826 (77%)
+   * - slice-place-1, re-timed
+     - sbuf_slice
+     - 13ad290
+     - Detailed placement, allowance for tile insertion
+     - -3.9 (estimate)
+     - not read
+     - not judged
+     - not routed
+     - not routed
+     - 114,826 (77%)
+   * - slice-place-2
+     - sbuf_slice
+     - 13ad290
+     - Detailed placement, views of the placed tile
+     - -1,447.3
+     - -204,713
+     - not judged
+     - not routed
+     - not routed
+     - 114,779 (77%)
+
+Records:
+
+- `tile-place-1 <tile-place-1.rst>`_
+- `slice-place-1 and slice-place-2 <slice-place-2.rst>`_
