@@ -79,3 +79,8 @@ insertion delay while the top's clock is ideal, and the allowance for block
 insertion must take the same view's figure, or none. Once the tile is
 routed, the top's tree is built to the insertion of the tile's final views.
 Hold, skew and routing were not judged in either run.
+
+The layout picture of slice-place-1 is
+`images/sbuf_slice_place.png <images/sbuf_slice_place.png>`_: the four tiles
+as blocks, the spine with the stations and the ring node, and the south band
+with the ingress buffers, matcher, egress and pointer return.
