@@ -376,15 +376,15 @@ centre line (x = 196.236 um) and one VSS column 18.9 um east of it
 8 um from the die's edge. Each bump's pad of 16 um lands on the one M9 strap
 of its own rail beneath it.
 
-The pitch follows from the current. The slice draws about 0.27 W at the
-typical corner, so each VDD bump carries about 15 mA, and M9 (about 0.36 ohm
-a square) spreads it over half a bump pitch in each direction. A per-rail
-pitch of seven M9 pitches keeps the drop from a bump to the tiles' pins and
-the top's cells within the top's share of section 8.3, and an odd number of
-M9 pitches puts both rails' bumps on their own straps. Both rails need a
-column over the spine, because M8 does not cross the tiles, so the spine's
-straps are joined to the rest of the grid only through the south band. A
-spacing of 53.5 um between bumps suits a fine-pitch copper-pillar flip-chip.
+The pitch follows from the current. The slice draws about 0.29 W at the
+typical corner (inputs toggling in half the cycles, each tile 56.3 mW with
+its SRAMs), so each VDD bump carries about 16 mA. A per-rail pitch of seven
+M9 pitches keeps the drop from a bump to the tiles' pins and the top's cells
+within the top's share of section 8.3, and an odd number of M9 pitches puts
+both rails' bumps on their own straps. Both rails need a column over the
+spine, because M8 does not cross the tiles, so the spine's straps are joined
+to the rest of the grid only through the south band. A spacing of 53.5 um
+between bumps suits a fine-pitch copper-pillar flip-chip.
 
 The straps are listed below. Each pitch is that of one rail, and the VDD and
 VSS straps of M8 and M9 are interleaved at half of it.
@@ -393,22 +393,22 @@ VSS straps of M8 and M9 are interleaved at half of it.
 Layer    Direction   Width     Pitch     Use
 =======  ==========  ========  ========  ========================================
 M1, M2   horizontal  0.018 um  0.54 um   Rails of the top's rows
-M5       vertical    0.12 um   5.4 um    Top's rows, stops at the tiles' halo
-M8       horizontal  1.6 um    21.6 um   South band and spine, stacked vias
+M5       vertical    0.216 um  5.4 um    Top's rows, stops at the tiles' halo
+M8       horizontal  2.0 um    10.8 um   South band and spine, stacked vias
                                          down to M5
-M9       vertical    1.6 um    10.8 um   Whole slice, bumps, stacked vias down
+M9       vertical    2.0 um    10.8 um   Whole slice, bumps, stacked vias down
                                          to M8 and to the tiles' M6 straps
 =======  ==========  ========  ========  ========================================
 
-M8 is left out over the tiles, where a stack from M6 to M9 would cross an M8
-strap of the other rail, since M6 and M8 run the same way. M8 is coarser
-than M9 because every crossing with M5 takes a via stack through M6 and M7,
-which are the signal layers of the congested south band and spine. Over the
-tiles, M9 crosses the tiles' M6 straps every 5.4 um of height. Stacked vias
-from M5 to M8 use a cut pitch of 0.078 um, and those to M9 0.114 um, which
-keeps V6, V7 and V8 at the deck's spacing. Straps of one rail stand 3.8 um
-(M9) and 9.2 um (M8) from those of the other, above the 1.0 um that the
-rules ask between wide wires.
+The spine carries the stations and most of the top's clock tree, so it draws the top's highest current density. M8 and M9 are therefore
+at their widest (2.0 um, the limit of M8), and M5 at 0.216 um, since the
+spine's cells are fed along M5 between the M8 crossings. M8 is left out over
+the tiles, where a stack from M6 to M9 would cross an M8 strap of the other
+rail, since M6 and M8 run the same way. Over the tiles, M9 crosses the
+tiles' M6 straps every 5.4 um of height. Stacked vias from M5 to M8 use a cut
+pitch of 0.078 um, and those to M9 0.114 um, which keeps V6, V7 and V8 at
+the deck's spacing. Straps of one rail stand 3.4 um from those of the other
+on M8 and M9, above the 1.0 um that the rules ask between wide wires.
 
 8 Budgets
 =========

@@ -84,9 +84,9 @@ set rail_width        0.018
 set supply_pin_layers {M9}
 
 set core_straps {
-  M5 {width 0.12  spacing 0.072 pitch 5.4  offset 1.500 options {}}
-  M8 {width 1.6   spacing 9.2   pitch 21.6 offset 4.000 options {}}
-  M9 {width 1.6   spacing 3.8   pitch 10.8 offset 7.236 options {-starts_with GROUND}}
+  M5 {width 0.216 spacing 0.072 pitch 5.4  offset 1.500 options {}}
+  M8 {width 2.0   spacing 3.4   pitch 10.8 offset 4.000 options {}}
+  M9 {width 2.0   spacing 3.4   pitch 10.8 offset 6.236 options {-starts_with GROUND}}
 }
 set core_connects {
   M1 M2 {}
