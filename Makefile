@@ -109,7 +109,7 @@ $(BUILD)/$(2)/3_place.sig: $(BUILD)/$(2)/3_scan.odb flow/place.tcl flow/settings
 $(BUILD)/$(2)/3_place.odb: $(BUILD)/$(2)/3_place.sig
 	$$(call run,$(2),3_place,$(OPENROAD) flow/place.tcl)
 
-$(BUILD)/$(2)/4_cts.sig: $(BUILD)/$(2)/3_place.odb flow/cts.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/4_cts.sig: $(BUILD)/$(2)/3_place.odb flow/cts.tcl flow/clock_blocks.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/4_cts.odb: $(BUILD)/$(2)/4_cts.sig
 	$$(call run,$(2),4_cts,$(OPENROAD) flow/cts.tcl)

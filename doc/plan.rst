@@ -400,7 +400,8 @@ M9       vertical    2.0 um    10.8 um   Whole slice, bumps, stacked vias down
                                          to M8 and to the tiles' M6 straps
 =======  ==========  ========  ========  ========================================
 
-The spine carries the stations and most of the top's clock tree, so it draws the top's highest current density. M8 and M9 are therefore
+The spine carries the stations, the clock trunk and most of the top's clock
+tree, so it draws the top's highest current density. M8 and M9 are therefore
 at their widest (2.0 um, the limit of M8), and M5 at 0.216 um, since the
 spine's cells are fed along M5 between the M8 crossings. M8 is left out over
 the tiles, where a stack from M6 to M9 would cross an M8 strap of the other
@@ -409,6 +410,42 @@ tiles' M6 straps every 5.4 um of height. Stacked vias from M5 to M8 use a cut
 pitch of 0.078 um, and those to M9 0.114 um, which keeps V6, V7 and V8 at
 the deck's spacing. Straps of one rail stand 3.4 um from those of the other
 on M8 and M9, above the 1.0 um that the rules ask between wide wires.
+
+7.4 Slice clock trees
+---------------------
+
+``clk`` and ``ring_clk`` enter at the spine's foot on the south edge. Each
+tile's registers see ``clk`` between 200.5 ps and 269.5 ps after its pin at
+SS (235 ps on average, 177 ps at FF), so the top must deliver the tiles'
+pins earlier than its own registers by that amount. The top's tree is
+therefore built for its own registers and clock gates alone, and the tiles
+are fed by a trunk of their own.
+
+The tree builder puts each clock gate at a leaf like a register, so the
+registers behind a gate arrive later than the free ones by the gate and its
+own tree, about 200 ps at SS. Delay buffers in front of the free branches
+close that gap, each placed as high in the tree as the margins of the
+registers below it allow, up to a target at the 90th percentile of the
+registers' arrivals.
+
+The tiles' trunk is listed below.
+
+=========================  ===================  ===============================
+Element                    Cell                 Place and load
+=========================  ===================  ===============================
+Trunk root                 BUFx24_ASAP7_75t_L   Beside the ``clk`` pin, feeds
+                                                the south row and the stage
+Trunk stage                BUFx24_ASAP7_75t_L   Spine centre at the south row,
+                                                feeds the north row
+Delay buffers (each row)   BUFx2_ASAP7_75t_L    Ahead of the row's driver
+Row driver (each row)      BUFx12f_ASAP7_75t_L  Spine centre, between the two
+                                                tiles' clock pins
+=========================  ===================  ===============================
+
+The number of delay buffers of each row brings its pins to the mean arrival
+of the top's registers less the tile's insertion delay at SS, measured on
+the built tree. ``ring_clk`` reaches only the ring node and its
+synchronizers and takes the tree builder's tree unchanged.
 
 8 Budgets
 =========

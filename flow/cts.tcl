@@ -31,7 +31,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis \
+# A level with hardened blocks feeds their clock pins from a trunk of its
+# own, so they are left out of the tree.
+if {[info exists block_clock_cells]} {
+  source flow/clock_blocks.tcl
+  set block_clocks [take_block_clocks $block_clock_cells]
+}
+
+clock_tree_synthesis {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}] \
   -buf_list              $clock_buffers \
   -root_buf              $clock_root_buffer \
   -sink_clustering_enable \
@@ -155,6 +162,14 @@ if {[llength $sram_clocks] > 0} {
   puts "SRAM clocks: [expr {[llength $sram_clocks] / 2}] pins on $count buffers"
 }
 
+if {[info exists block_clock_cells]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [balance_registers clk $clock_balance_buffer $clock_balance_step $clock_balance_percentile]
+  drive_block_clocks $block_clocks $register_mean $block_clock_trunk $block_clock_driver \
+    $clock_balance_buffer $clock_balance_step
+}
+
 # Tree buffers that land over an SRAM may need to travel past the default
 # displacement to the nearest row.
 set_propagated_clock [all_clocks]
@@ -175,7 +190,11 @@ report_clock_latency -digits 1 > $::env(OUTPUT_DIR)/4_cts.latency
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold  -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+# One call of hold repair can stop with thousands of endpoints left, and a
+# second carries on from there.
+for {set pass 0} {$pass < [expr {[info exists hold_passes] ? $hold_passes : 1}]} {incr pass} {
+  repair_timing -hold  -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+}
 
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring

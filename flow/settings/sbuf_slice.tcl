@@ -155,7 +155,19 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
 set hold_margin            15
+set hold_passes            2
 set late_clock_macros      {}
+set clock_tree_options     {-no_insertion_delay}
+
+# Tiles take their clock from a trunk up the spine, and free branches of the
+# register tree are delayed to meet the gated ones.
+set block_clock_cells        {sbuf_tile}
+set block_clock_trunk        BUFx24_ASAP7_75t_L
+set block_clock_driver       BUFx12f_ASAP7_75t_L
+set clock_balance_buffer     BUFx2_ASAP7_75t_L
+set clock_balance_leaf       BUFx8_ASAP7_75t_L
+set clock_balance_step       20
+set clock_balance_percentile 90
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_reach       8.0
 set sram_clock_lead        20
