@@ -86,9 +86,30 @@ view are estimates.
      - not routed
      - not routed
      - 114,760 (77%)
+   * - slice-cts-1 (stock tree)
+     - sbuf_slice
+     - bd1766b
+     - Clock tree and repair
+     - -2.3
+     - -2.3
+     - -101.7 ps (FF)
+     - not routed
+     - not routed
+     - 116,443 (79%)
+   * - slice-cts-1
+     - sbuf_slice
+     - b4bb15f
+     - Clock tree, repair, static IR drop (2.33% VDD)
+     - -8.5
+     - -29.9
+     - +7.1 ps (FF)
+     - not routed
+     - not routed
+     - 117,274 (79%)
 
 Records:
 
 - `tile-place-1 <tile-place-1.rst>`_
 - `slice-place-1 and slice-place-2 <slice-place-2.rst>`_
 - `slice-place-3 <slice-place-3.rst>`_
+- `slice-cts-1 <slice-cts-1.rst>`_

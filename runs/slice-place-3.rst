@@ -76,8 +76,10 @@ slice-place-3 (bd1766b)  launch only      +3.1      0         +334.4
 =======================  ===============  ========  ========  ====================
 
 slice-place-3 has 45,611 cells, 114,760 um2 with the tiles (77%), and 2 SLVT
-cells. The placed picture is
-`images/sbuf_slice_place.png <images/sbuf_slice_place.png>`_.
+cells. The placed picture,
+`images/sbuf_slice_place.png <images/sbuf_slice_place.png>`_, is of the
+later run slice-cts-1, whose wider grid moved some cells (setup +19.1 ps
+after placement there).
 
 4 Not checked
 =============
