@@ -156,6 +156,26 @@ view are estimates.
      - 15
      - not routed
      - not read
+   * - slice-cts-1 (stock tree)
+     - sbuf_slice
+     - bd1766b
+     - Clock tree and repair
+     - -2.3
+     - -2.3
+     - -101.7 ps (FF)
+     - not routed
+     - not routed
+     - 116,443 (79%)
+   * - slice-cts-1
+     - sbuf_slice
+     - b4bb15f
+     - Clock tree, repair, static IR drop (2.33% VDD)
+     - -8.5
+     - -29.9
+     - +7.1 ps (FF)
+     - not routed
+     - not routed
+     - 117,274 (79%)
 
 Records:
 
@@ -165,3 +185,4 @@ Records:
 - `tile-cts-1 <tile-cts-1.rst>`_
 - `tile-groute-2 <tile-groute-2.rst>`_
 - `tile-route-1 <tile-route-1.rst>`_
+- `slice-cts-1 <slice-cts-1.rst>`_

@@ -85,9 +85,9 @@ set rail_width        0.018
 set supply_pin_layers {M9}
 
 set core_straps {
-  M5 {width 0.12  spacing 0.072 pitch 5.4  offset 1.500 options {}}
-  M8 {width 1.6   spacing 9.2   pitch 21.6 offset 4.000 options {}}
-  M9 {width 1.6   spacing 3.8   pitch 10.8 offset 7.236 options {-starts_with GROUND}}
+  M5 {width 0.216 spacing 0.072 pitch 5.4  offset 1.500 options {}}
+  M8 {width 2.0   spacing 3.4   pitch 10.8 offset 4.000 options {}}
+  M9 {width 2.0   spacing 3.4   pitch 10.8 offset 6.236 options {-starts_with GROUND}}
 }
 set core_connects {
   M1 M2 {}
@@ -162,7 +162,19 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
 set hold_margin            15
+set hold_passes            2
 set late_clock_macros      {}
+set clock_tree_options     {-no_insertion_delay}
+
+# Tiles take their clock from a trunk up the spine, and free branches of the
+# register tree are delayed to meet the gated ones.
+set block_clock_cells        {sbuf_tile}
+set block_clock_trunk        BUFx24_ASAP7_75t_L
+set block_clock_driver       BUFx12f_ASAP7_75t_L
+set clock_balance_buffer     BUFx2_ASAP7_75t_L
+set clock_balance_leaf       BUFx8_ASAP7_75t_L
+set clock_balance_step       20
+set clock_balance_percentile 90
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_reach       8.0
 set sram_clock_lead        20
