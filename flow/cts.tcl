@@ -195,10 +195,20 @@ report_clock_latency -digits 1 > $::env(OUTPUT_DIR)/4_cts.latency
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Delay cells give hold repair more delay a cell than buffers, where
+# thousands of port and block inputs need it.
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+
 # One call of hold repair can stop with thousands of endpoints left, and a
 # second carries on from there.
 for {set pass 0} {$pass < [expr {[info exists hold_passes] ? $hold_passes : 1}]} {incr pass} {
   repair_timing -hold  -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+}
+
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
 }
 
 detailed_placement -max_displacement {2000 400}
