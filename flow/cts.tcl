@@ -112,6 +112,11 @@ if {[llength $sram_clocks] > 0} {
     }
   }
 
+  # Each SRAM clock net climbs its channel to pins at the far end of the
+  # row, so it is drawn wide, or its slew passes the SRAM's limit.
+  create_ndr -name sram_clock -width $sram_clock_widths -spacing $sram_clock_spacing
+  set sram_rule [$block findNonDefaultRule sram_clock]
+
   set buffer_master [$::db findMaster $sram_clock_buffer]
   set taps [lsort -real -index 1 $taps]
   set count 0
@@ -120,6 +125,7 @@ if {[llength $sram_clocks] > 0} {
     set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$count]
     set net [odb::dbNet_create $block sram_clknet_$count]
     $net setSigType CLOCK
+    $net setNonDefaultRule $sram_rule
     [$buffer findITerm Y] connect $net
     foreach iterm $members {
       $iterm connect $net

@@ -3,7 +3,7 @@
 # Detailed route of one level
 # ============================================================================
 
-read_db $::env(OUTPUT_DIR)/5_1_grt.odb
+read_db $::env(OUTPUT_DIR)/5_2_repair.odb
 source flow/platform.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -12,12 +12,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # The router's seed is fixed, so that a rerun at the same thread count
 # repeats exactly.
 detailed_route \
-  -output_drc  $::env(OUTPUT_DIR)/5_2_route_drc.rpt \
-  -output_maze $::env(OUTPUT_DIR)/5_2_maze.log \
+  -output_drc  $::env(OUTPUT_DIR)/5_3_route_drc.rpt \
+  -output_maze $::env(OUTPUT_DIR)/5_3_maze.log \
   -droute_end_iter 64 \
   -or_seed 1 \
   -verbose 1
 
-check_antennas -report_file $::env(OUTPUT_DIR)/5_2_antennas.rpt
+check_antennas -report_file $::env(OUTPUT_DIR)/5_3_antennas.rpt
 
-write_db $::env(OUTPUT_DIR)/5_2_route.odb
+write_db $::env(OUTPUT_DIR)/5_3_route.odb

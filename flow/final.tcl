@@ -4,7 +4,7 @@
 # ============================================================================
 
 set corners {slow fast}
-read_db $::env(OUTPUT_DIR)/5_2_route.odb
+read_db $::env(OUTPUT_DIR)/5_3_route.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func

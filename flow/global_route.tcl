@@ -39,20 +39,7 @@ if {$overflow > 0} {
   error "global route overflows by $overflow"
 }
 
-# Timing is repaired after the clock tree on placement parasitics only. An
-# incremental global route after repair here had not finished after 30
-# minutes, so this stage only routes and reports.
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
-check_supplies
 
 # ----------------------------------------------------------------------------
 # Reports

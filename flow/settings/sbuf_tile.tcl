@@ -135,3 +135,5 @@ set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_reach       8.0
 set sram_clock_lead        20
 set sram_clock_trials      8
+set sram_clock_widths      {M3 0.09  M4 0.12  M5 0.12  M6 0.16}
+set sram_clock_spacing     {M3 0.072 M4 0.072 M5 0.072 M6 0.072}
