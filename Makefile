@@ -124,17 +124,22 @@ $(BUILD)/$(2)/5_1_grt.sig: $(BUILD)/$(2)/4_cts.odb flow/global_route.tcl flow/se
 $(BUILD)/$(2)/5_1_grt.odb: $(BUILD)/$(2)/5_1_grt.sig
 	$$(call run,$(2),5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/$(2)/5_2_repair.sig: $(BUILD)/$(2)/5_1_grt.odb flow/grt_repair.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/5_2_aim.sig: $(BUILD)/$(2)/5_1_grt.odb flow/aim_clocks.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
-$(BUILD)/$(2)/5_2_repair.odb: $(BUILD)/$(2)/5_2_repair.sig
-	$$(call run,$(2),5_2_repair,$(OPENROAD) flow/grt_repair.tcl)
+$(BUILD)/$(2)/5_2_aim.odb: $(BUILD)/$(2)/5_2_aim.sig
+	$$(call run,$(2),5_2_aim,$(OPENROAD) flow/aim_clocks.tcl)
 
-$(BUILD)/$(2)/5_3_route.sig: $(BUILD)/$(2)/5_2_repair.odb flow/detail_route.tcl flow/settings/$(2).tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(2)/5_3_route.sig: $(BUILD)/$(2)/5_2_aim.odb flow/detail_route.tcl flow/settings/$(2).tcl $(FLOW_COMMON) FORCE
 	$$(sign)
 $(BUILD)/$(2)/5_3_route.odb: $(BUILD)/$(2)/5_3_route.sig
 	$$(call run,$(2),5_3_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(2)/6_final.sig: $(BUILD)/$(2)/5_3_route.odb flow/final.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/eco.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+	$$(sign)
+$(BUILD)/$(2)/5_4_eco.odb: $(BUILD)/$(2)/5_4_eco.sig
+	$$(call run,$(2),5_4_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/$(2)/6_final.sig: $(BUILD)/$(2)/5_4_eco.odb flow/final.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/6_final.odb: $(BUILD)/$(2)/6_final.sig
 	$$(call run,$(2),6_final,$(OPENROAD) flow/final.tcl)
@@ -155,7 +160,7 @@ $(BUILD)/$(2)/3_place.png: $(BUILD)/$(2)/3_place.odb flow/picture.tcl
 	$$(call run,$(2),3_picture,xvfb-run -a openroad -no_init -gui flow/picture.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-scan $(1)-place $(1)-cts $(1)-ir $(1)-picture $(1)-check \
-        $(1)-grt $(1)-repair $(1)-route $(1)-final $(1)-gds
+        $(1)-grt $(1)-aim $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-synth:        $(BUILD)/$(2)/1_synth.v
 $(1)-floorplan:    $(BUILD)/$(2)/2_floorplan.odb
 $(1)-pdn:          $(BUILD)/$(2)/2_pdn.odb
@@ -166,8 +171,9 @@ $(1)-cts:          $(BUILD)/$(2)/4_cts.odb
 $(1)-ir:           $(BUILD)/$(2)/4_ir.rpt
 $(1)-picture:      $(BUILD)/$(2)/3_place.png
 $(1)-grt:          $(BUILD)/$(2)/5_1_grt.odb
-$(1)-repair:       $(BUILD)/$(2)/5_2_repair.odb
+$(1)-aim:          $(BUILD)/$(2)/5_2_aim.odb
 $(1)-route:        $(BUILD)/$(2)/5_3_route.odb
+$(1)-eco:          $(BUILD)/$(2)/5_4_eco.odb
 $(1)-final:        $(BUILD)/$(2)/6_final.odb
 $(1)-gds:          $(BUILD)/$(2)/6_final.gds
 

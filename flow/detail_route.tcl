@@ -3,7 +3,7 @@
 # Detailed route of one level
 # ============================================================================
 
-read_db $::env(OUTPUT_DIR)/5_2_repair.odb
+read_db $::env(OUTPUT_DIR)/5_2_aim.odb
 source flow/platform.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

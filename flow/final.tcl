@@ -4,7 +4,7 @@
 # ============================================================================
 
 set corners {slow fast}
-read_db $::env(OUTPUT_DIR)/5_3_route.odb
+read_db $::env(OUTPUT_DIR)/5_4_eco.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -35,6 +35,9 @@ write_verilog -include_pwr_gnd $output/6_final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $output/6_final.spef
+}
 
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow \
   -fields {slew cap fanout} > $output/6_final.timing

@@ -162,6 +162,7 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
 set hold_margin            15
+set eco_hold_margin        10
 set hold_passes            2
 set hold_cells             {HB*xp67_ASAP7_75t_L}
 set late_clock_macros      {}

@@ -91,9 +91,9 @@ set max_routing_layer M6
 set min_clock_layer   M4
 set routing_adjustment 0.25
 set layer_adjustments {
-  M2 0.25
+  M2 0.30
   M3 0.25
-  M4 0.15
+  M4 0.20
   M5 0.15
   M6 0.15
 }
@@ -103,7 +103,7 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75
 # Placement
 # ----------------------------------------------------------------------------
 
-set placement_density 0.60
+set placement_density 0.45
 set placement_padding 0
 
 # ----------------------------------------------------------------------------
@@ -130,6 +130,7 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
 set hold_margin            8
+set eco_hold_margin        8
 set late_clock_macros      {fakeram_256x128}
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_reach       8.0

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+
+set corners {slow fast}
+read_db $::env(OUTPUT_DIR)/5_3_route.odb
+source flow/platform.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+set output $::env(OUTPUT_DIR)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output/5_4_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $output/5_4_eco_before.spef
+}
+
+puts "ECO before:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every instance's master and place, to find the nets that the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+repair_timing -hold  -hold_margin $eco_hold_margin -setup_margin 0
+detailed_placement -max_displacement {2000 400}
+
+# The router keeps the wires it finds, so every net on a new, resized or
+# moved cell loses its wires and is routed afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+
+detailed_route \
+  -output_drc  $output/5_4_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -verbose 1
+
+check_antennas -report_file $output/5_4_eco_antennas.rpt
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output/5_4_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $output/5_4_eco.spef
+}
+puts "ECO after:"
+report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow \
+  -fields {slew cap fanout} > $output/5_4_eco.timing
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast \
+  -fields {slew cap fanout} >> $output/5_4_eco.timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+file delete $output/5_4_eco_before.spef $output/5_4_eco.spef
+write_db $output/5_4_eco.odb
