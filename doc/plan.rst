@@ -196,9 +196,10 @@ corrections then cancel. At most one correction reaches a bank in a cycle,
 because reads and writes of one bank come in different cycles.
 
 The fill count equals the number of set bits of its bank's bitmap whenever no
-grant, read or correction of that bank is in flight. The RTL asserts this for
-every bank that no grant or read has touched at M in the current cycle and
-the five before it, which is exactly the time from M to the correction.
+grant, read or correction of that bank is in flight. The allocation model
+proves this (section 9.1.2). The RTL does not assert it, because the counts
+stand in the top and the bitmaps inside the hardened tile, whose netlist and
+mutated copies have no such scope.
 
 The command stations carry 16 valid bits and 1,072 data bits (read address
 32, read bank 8, write bank 8, write data 1,024), and the return stations 8

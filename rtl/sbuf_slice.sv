@@ -79,7 +79,6 @@ module sbuf_slice (
   localparam int COMMAND_BITS   = 1072;
   localparam int RETURN_VALIDS  = 8;
   localparam int RETURN_BITS    = 1056;
-  localparam int HISTORY        = 5;
 
   // --------------------------------------------------------------------------
   // Resets and test enable
@@ -542,8 +541,6 @@ module sbuf_slice (
 
   logic [BANKS-1:0]              write_banks;
   logic [BANKS-1:0]              read_banks;
-  logic [HISTORY-1:0][BANKS-1:0] touch_history;
-  logic [BANKS-1:0]              bank_quiet;
 
   always_comb begin
     write_banks = '0;
@@ -551,24 +548,6 @@ module sbuf_slice (
     for (int l = 0; l < LANES; l++) begin
       write_banks = write_banks | write_onehot[l];
       read_banks  = read_banks | read_onehot[l];
-    end
-  end
-
-  // A command seen at the M register in cycle c changes its bitmap at the end
-  // of cycle c + 2 and its correction lands at the end of cycle c + 5, so a
-  // bank is compared only when no command touched it in the last six cycles.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      touch_history <= '0;
-    end else begin
-      touch_history <= {touch_history[HISTORY-2:0], write_banks | read_banks};
-    end
-  end
-
-  always_comb begin
-    bank_quiet = ~(write_banks | read_banks);
-    for (int s = 0; s < HISTORY; s++) begin
-      bank_quiet = bank_quiet & ~touch_history[s];
     end
   end
 
@@ -585,30 +564,6 @@ module sbuf_slice (
             assert ((read_onehot[l] & read_onehot[k]) == '0)
               else $error("two reads of one bank in one cycle");
           end
-        end
-      end
-    end
-  end
-
-  // Fill counts against bitmaps
-  for (genvar k = 0; k < 4; k++) begin : g_fill_check
-    always_ff @(posedge clk) begin
-      if (core_rst_n) begin
-        if (bank_quiet[k]) begin
-          assert ($countones(u_tile_sw.g_bank[k].u_bank.bitmap) == fill_count[9*k +: 9])
-            else $error("fill count of bank %0d differs from its bitmap", k);
-        end
-        if (bank_quiet[4+k]) begin
-          assert ($countones(u_tile_se.g_bank[k].u_bank.bitmap) == fill_count[9*(4+k) +: 9])
-            else $error("fill count of bank %0d differs from its bitmap", 4 + k);
-        end
-        if (bank_quiet[8+k]) begin
-          assert ($countones(u_tile_nw.g_bank[k].u_bank.bitmap) == fill_count[9*(8+k) +: 9])
-            else $error("fill count of bank %0d differs from its bitmap", 8 + k);
-        end
-        if (bank_quiet[12+k]) begin
-          assert ($countones(u_tile_ne.g_bank[k].u_bank.bitmap) == fill_count[9*(12+k) +: 9])
-            else $error("fill count of bank %0d differs from its bitmap", 12 + k);
         end
       end
     end
