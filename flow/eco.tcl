@@ -49,37 +49,48 @@ global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 repair_timing -hold  -hold_margin $eco_hold_margin -setup_margin 0
-detailed_placement -max_displacement {2000 400}
 
-# The router keeps the wires it finds, so every net on a new, resized or
-# moved cell loses its wires and is routed afresh.
-set touched [dict create]
+# Unchanged cells are locked while the new and resized ones are legalised,
+# so that few routed nets move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Rerouting only the touched nets left pins without access on this kit, so
+# once anything changes every signal wire is taken up and the whole block is
+# routed again from the updated guides.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    incr changed
+  }
+}
+puts "ECO: $changed cells new, resized or moved"
+global_route -end_incremental -allow_congestion
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  detailed_route \
+    -output_drc  $output/5_4_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion
-
-detailed_route \
-  -output_drc  $output/5_4_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -or_seed 1 \
-  -verbose 1
 
 check_antennas -report_file $output/5_4_eco_antennas.rpt
 global_connect
