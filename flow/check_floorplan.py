@@ -84,18 +84,21 @@ def is_physical(inst):
 
 
 def next_stage(net, port):
-    """Follows a scan net through buffers to the next SI pin or the port."""
-    while net is not None:
+    """Follows a scan net through buffer trees to the next SI pin or the port."""
+    nets = [net] if net is not None else []
+    while nets:
+        net = nets.pop(0)
         if any(bterm.getName() == port for bterm in net.getBTerms()):
             return None, True
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         scan_inputs = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
         if scan_inputs:
             return scan_inputs[0].getInst(), False
-        buffers = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName().startswith("BUF")]
-        if not buffers:
-            return None, False
-        net = buffers[0].findITerm("Y").getNet()
+        for iterm in loads:
+            if iterm.getInst().getMaster().getName().startswith("BUF"):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    nets.append(output)
     return None, False
 
 
