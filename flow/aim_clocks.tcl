@@ -78,35 +78,53 @@ if {[llength $sram_buffers] > 0} {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     if {[string match sram_clkbuf_* [$inst getName]]} continue
     if {![ungated [$output getNet] $root]} continue
-    lappend taps [list [$output getNet] [arrival [$inst getName]/Y]]
+    lappend taps [list [$output getNet] [arrival [$inst getName]/Y] $inst]
   }
 
-  foreach {buffer sram} $sram_buffers {
-    set input [$buffer findITerm A]
-    set clock_pin [$sram getName]/clk
-    set best [$input getNet]
-    set best_error [expr {abs([arrival $clock_pin] - $target)}]
-    set tap_arrival [arrival [[[$best getFirstOutput] getInst] getName]/Y]
-    set wanted [expr {$tap_arrival - [arrival $clock_pin] + $target}]
-    set ranked [lsort -real -index 0 [lmap tap $taps {
-      list [expr {abs([lindex $tap 1] - $wanted)}] [lindex $tap 0]
-    }]]
-    foreach candidate [lrange $ranked 0 [expr {$sram_clock_trials - 1}]] {
+  # A tap is ranked by its arrival plus the wire to the buffer, at the rate
+  # per micron of the buffer's present input wire
+  proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+  }
+  set ::dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+  # A buffer's new tap loads the taps upstream of the others, so a second
+  # round corrects what the first one moved.
+  for {set round 0} {$round < 2} {incr round} {
+    foreach {buffer sram} $sram_buffers {
+      estimate_parasitics -global_routing
+      set input [$buffer findITerm A]
+      set clock_pin [$sram getName]/clk
+      set best [$input getNet]
+      set best_error [expr {abs([arrival $clock_pin] - $target)}]
+      set driver [[$best getFirstOutput] getInst]
+      set input_arrival [arrival [$buffer getName]/A]
+      set rate [expr {max(0.05, ($input_arrival - [arrival [$driver getName]/Y]) / max(5.0, [distance $driver $buffer]))}]
+      set wanted [expr {$input_arrival - [arrival $clock_pin] + $target}]
+      set ranked [lsort -real -index 0 [lmap tap $taps {
+        lassign $tap net tap_arrival tap_driver
+        list [expr {abs($tap_arrival + $rate * [distance $tap_driver $buffer] - $wanted)}] $net
+      }]]
+      foreach candidate [lrange $ranked 0 [expr {$sram_clock_trials - 1}]] {
+        global_route -start_incremental
+        $input disconnect
+        $input connect [lindex $candidate 1]
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        set error [expr {abs([arrival $clock_pin] - $target)}]
+        puts [format "SRAM clocks: %s on %s misses by %.1f ps" [$buffer getName] [[lindex $candidate 1] getName] $error]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [lindex $candidate 1]
+        }
+      }
       global_route -start_incremental
       $input disconnect
-      $input connect [lindex $candidate 1]
+      $input connect $best
       global_route -end_incremental -allow_congestion
-      estimate_parasitics -global_routing
-      set error [expr {abs([arrival $clock_pin] - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [lindex $candidate 1]
-      }
     }
-    global_route -start_incremental
-    $input disconnect
-    $input connect $best
-    global_route -end_incremental -allow_congestion
   }
 
   estimate_parasitics -global_routing
