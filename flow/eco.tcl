@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold  -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -hold  -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40
 
 # Unchanged cells are locked while the new and resized ones are legalised,
 # so that few routed nets move.
