@@ -13,7 +13,16 @@ read_constraints $sdc_func
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# SLVT cells sit in rows of their own implant, which take the SLVT twins of
+# the fill cells
+set fill_masters $fill_cells
+foreach cell $fill_cells {
+  set twin [regsub {_L$} $cell _SL]
+  if {$twin ne $cell && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend fill_masters $twin
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies
