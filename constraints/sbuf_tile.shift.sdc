@@ -57,11 +57,12 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
 set command_in [get_ports {wr_valid[*] wr_bank[*] wr_data[*] rd_valid[*] rd_bank[*] rd_addr[*]}]
+# The top's spine holds these 60 ps in every mode, as in functional mode
 set_input_delay  {*}$core -max 5000 $command_in
-set_input_delay  {*}$core -min 0   $command_in
+set_input_delay  {*}$core -min 60  $command_in
 
 set_input_delay  {*}$core -max 5000 [get_ports rst_n]
-set_input_delay  {*}$core -min 0   [get_ports rst_n]
+set_input_delay  {*}$core -min 60  [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # clk: results to the return stations

@@ -507,7 +507,7 @@ The tile's side then keeps about 400 ps from pin to register, which covers the
 port strip and the clock-gate enables of the input register.
 
 The top also holds ``wr_*``, ``rd_*`` and ``rst_n`` steady for 60 ps after the
-mean clock arrival at the tile's registers, so that the hold delay of these
+mean clock arrival at the tile's registers, in both modes, so that the hold delay of these
 paths is built in the spine rather than in the crowded port strip. The top's
 timing reads the tile's hold requirement at each pin from the tile's timing
 view and repairs it there. Outputs and scan ports are held from 0 ps.

@@ -68,12 +68,32 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.500]
 
-# Scan shift runs every port at half the shift period
+# Scan shift runs every port at half the shift period, and the top holds
+# its commands and reset as in functional mode
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "wr_*"
+modes     = ["shift"]
+input_ns  = [0.060, 5.0]
+
+[[timing.port]]
+name      = "rd_*"
+modes     = ["shift"]
+input_ns  = [0.060, 5.0]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.060, 5.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
 # Macros
