@@ -552,8 +552,10 @@ module sbuf_slice (
   end
 
   // Commands leaving M
+  // The port reset takes part because the synchronized one holds its
+  // power-up value until the first clock edge of the reset.
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert ((write_banks & read_banks) == '0)
         else $error("bank read and written in one cycle");
       for (int l = 0; l < LANES; l++) begin
