@@ -79,7 +79,27 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $changed cells new, resized or moved"
 global_route -end_incremental -allow_congestion
-if {$changed > 0} {
+
+# A wide SRAM clock wire on the SRAM's own pin layer merges with the pin into
+# a shape that is not a rectangle, so there the rule keeps the layer's width.
+set narrowed 0
+set rule [$block findNonDefaultRule sram_clock]
+if {$rule ne "NULL"} {
+  foreach macro $late_clock_macros {
+    foreach pin [[[ord::get_db] findMaster $macro] findMTerm clk] {
+      foreach shape [[lindex [$pin getMPins] 0] getGeometry] {
+        set layer [$shape getTechLayer]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+          $layer_rule setWidth [$layer getWidth]
+          incr narrowed
+        }
+      }
+    }
+  }
+}
+
+if {$changed > 0 || $narrowed > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
