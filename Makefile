@@ -159,6 +159,9 @@ $(BUILD)/$(2)/6_final.gds: $(BUILD)/$(2)/6_final.gds.sig
 $(BUILD)/$(2)/3_place.png: $(BUILD)/$(2)/3_place.odb flow/picture.tcl
 	$$(call run,$(2),3_picture,xvfb-run -a openroad -no_init -gui flow/picture.tcl)
 
+$(BUILD)/$(2)/6_final.png: $(BUILD)/$(2)/6_final.odb flow/picture.tcl
+	$$(call run,$(2),6_picture,PICTURE_STAGE=6_final xvfb-run -a openroad -no_init -gui flow/picture.tcl)
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-scan $(1)-place $(1)-cts $(1)-ir $(1)-picture $(1)-check \
         $(1)-grt $(1)-aim $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-synth:        $(BUILD)/$(2)/1_synth.v
@@ -169,7 +172,7 @@ $(1)-scan:         $(BUILD)/$(2)/3_scan.odb
 $(1)-place:        $(BUILD)/$(2)/3_place.odb
 $(1)-cts:          $(BUILD)/$(2)/4_cts.odb
 $(1)-ir:           $(BUILD)/$(2)/4_ir.rpt
-$(1)-picture:      $(BUILD)/$(2)/3_place.png
+$(1)-picture:      $(BUILD)/$(2)/3_place.png $(BUILD)/$(2)/6_final.png
 $(1)-grt:          $(BUILD)/$(2)/5_1_grt.odb
 $(1)-aim:          $(BUILD)/$(2)/5_2_aim.odb
 $(1)-route:        $(BUILD)/$(2)/5_3_route.odb
