@@ -48,7 +48,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold  -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40
+# Hold repair that reaches the resizer's buffer limit keeps what it inserted,
+# and the misses left stand in the reports.
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40} message]} {
+  puts "ECO: hold repair stopped: $message"
+}
 
 # Unchanged cells are locked while the new and resized ones are legalised,
 # so that few routed nets move.
