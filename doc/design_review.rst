@@ -126,8 +126,10 @@ The faults below were found by recomputing the plan's budgets.
      - Serious
      - Read data is combined in pairs before the return stations and once
        more before E, and the spine is about 70 um wide.
-     - Global routing of the slice with no overflow at the spine foot, not
-       run yet
+     - Global routing of the slice with no overflow at the spine foot. It
+       passed on the tile's views after its clock tree (slice-cts-2) and
+       failed with 14 edges at the foot's east side on the first routed
+       tile's views (slice-place-4), so it is still open
    * - 10
      - With SRAMs in two abutting rows, the far bank's 530 nets leave only on
        M6 over the near bank, which needs about 94% of that layer.

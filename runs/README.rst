@@ -176,6 +176,56 @@ view are estimates.
      - not routed
      - not routed
      - 117,274 (79%)
+   * - slice-cts-2
+     - sbuf_slice
+     - 8611996 (scratch)
+     - Clock tree with delay cells for hold, global route
+     - -77.4 at global route
+     - -3,428.5
+     - +3.9 ps after repair, 15,244 hold cells
+     - 0
+     - not routed
+     - 116,544 (79%)
+   * - tile-route-2, first route
+     - sbuf_tile
+     - e21540b
+     - Detailed route, 64 passes
+     - +0.8 (extracted)
+     - 0
+     - -90.8 ps (FF)
+     - 0
+     - 5 (router)
+     - 14,521 (56%)
+   * - tile-route-2, first sign-off
+     - sbuf_tile
+     - c3cda51 (scratch, no ECO)
+     - Fill, GDS, views, full sign-off
+     - -18.5
+     - -18.5
+     - -90.8 ps (FF)
+     - 0
+     - 0 (signoff drc), 3 Rect_Only
+     - 14,521 (56%)
+   * - tile-route-2, second route
+     - sbuf_tile
+     - bf14d8f, 4b45fcb
+     - Detailed route, 64 passes; ECO stopped
+     - +5.0 (extracted)
+     - 0
+     - -68.6 ps (FF); -20.4 after 9,826 buffers
+     - 0
+     - 3; ECO route 36,200 after 3 passes
+     - 14,521 (56%)
+   * - slice-place-4
+     - sbuf_slice
+     - 8e55583 (scratch)
+     - Placement, clock tree, global route on routed tile views
+     - +0.9 after the tree
+     - 0
+     - +5.3 ps, 15,892 hold cells
+     - 14 (spine foot)
+     - not routed
+     - 116,587 (79%)
 
 Records:
 
@@ -186,3 +236,6 @@ Records:
 - `tile-groute-2 <tile-groute-2.rst>`_
 - `tile-route-1 <tile-route-1.rst>`_
 - `slice-cts-1 <slice-cts-1.rst>`_
+- `slice-cts-2 <slice-cts-2.rst>`_
+- `tile-route-2 <tile-route-2.rst>`_
+- `slice-place-4 <slice-place-4.rst>`_

@@ -7,7 +7,7 @@
 tile-route-2: bank tile, routed and signed off
 ==============================================
 
-The tile was rebuilt whole at 8 threads with the placement density and
+The tile was rebuilt whole at commit e21540b, at 8 threads, with the placement density and
 routing adjustments below, routed, and taken through a first full sign-off
 run, however dirty. That run decided the fixes in section 5, and the tile
 was then routed again from the SRAM clock stage (section 6).
@@ -90,7 +90,7 @@ unchanged cells stay locked while new ones are legalised (1,881 nets).
 =====================
 
 The first route, filled and streamed without the ECO, was signed off in full
-in a scratch build (10.5 minutes at 7 threads). These checks passed: lock,
+in a scratch build at commit c3cda51 (10.5 minutes at 7 threads). These checks passed: lock,
 design, bench, coverage, mutants (30 of 30, control 18 of 20), size (18,051
 cells synthesised), structure, placement, macros, grid, antenna, parasitics,
 corners, crossings, equiv, rtl, lvs, sdc, constrained, exceptions, clocks
@@ -122,3 +122,48 @@ Two faults of the flow showed on the way. The floorplan check followed a
 scan net through the first buffer only and read a chain that a pair of slew
 buffers split as broken, and the final stage had no SLVT fill cells for the
 row of the one SLVT cell. Both are fixed.
+
+The routed picture ``images/sbuf_tile_route.png`` was made from this first
+route after fill, in the scratch build.
+
+6 Second route and the repair after it
+======================================
+
+The tile was routed again at commit bf14d8f from the SRAM clock stage, and its
+ECO stage ran at commit 4b45fcb. The
+aim now landed the SRAMs at 273.5, 261.3, 286.0 and 289.0 ps against a
+target of 287.0 ps, with setup -4.9 ps and hold -7.9 ps at global route. The
+router went from 17,209 violations to 3 over 64 passes. On extracted
+parasitics setup met (+5.0 ps), but hold still missed by 68.6 ps, now at the
+write-data pins of banks 2 and 3, whose clocks were aimed within 2 ps.
+
+The cause is the SRAM clock net itself. The first sign-off's worst hold path
+at FF shows the tree to the registers made of cells, which speed up at FF,
+and the SRAM's clock made mostly of the climb up the channel, which does
+not::
+
+     9   40.4187    0.0223    0.0203    0.1415 ^ clkbuf_0_clk_regs/Y
+     2   58.1324    0.0065    0.0200    0.1615 ^ sram_clkbuf_0/Y
+                    0.2769    0.1221    0.2837 ^ g_bank[0]...u_sram_lo.u_macro/clk
+                              0.0500    0.3437   library hold time
+                                        0.2529   data arrival time
+                                       -0.0908   slack (VIOLATED)
+
+The routed climb has 122 ps of wire delay and 277 ps of slew at FF, where the
+global-route estimate gave about 75 ps and 101 ps, and the aim is made at SS.
+The SRAMs are thus about 130 ps after the launching registers at FF, against
+the SRAM's 50 ps hold time. The ECO stage's hold repair inserted 9,826
+buffers at the SRAM inputs, stopped at the resizer's limit at -20.4 ps, and
+its full route then went from 55,314 to 36,200 violations in three passes of
+14 minutes each. It was stopped. The fix belongs in the clock structure, not
+in hold buffers: a repeater at the top of each channel (rows kept there for
+it), or the climb on M5 and M6 only, and the aim made against the FF corner
+as well as SS. Neither was run in this session.
+
+7 Open
+======
+
+The committed flow does not yet reach a GDS: ``make tile-gds`` stops in the
+ECO stage as described above. The GDS, views and sign-off of section 5 come
+from the first route in a scratch build, chained by hand past the ECO stage,
+so they are a first look, not a result of the committed flow.

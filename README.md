@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Placed bank tile](runs/images/sbuf_tile_place.png)
+![Routed bank tile, first route](runs/images/sbuf_tile_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -19,57 +19,72 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The tile is
-carried through its clock tree and global route on the designed floorplan,
-and its detailed route was still running when these figures were taken; the
-slice is placed on the tile's views after the tile's clock tree. Neither
-level has a GDS or a full sign-off run yet, so every check after placement
-stands open in [signoff/pending](signoff/pending). The figures below come
-from the commits and runs named, which are recorded in
-[runs/](runs/README.rst).
+The design is not signed off. The RTL is frozen (see below). The tile has
+been routed twice with its committed flow, and its first route was finished
+by hand to fill, GDS and views in a scratch build and taken through a first
+full sign-off run (the picture above). The committed flow does not yet reach
+a GDS, because hold at the SRAM inputs misses at FF after extraction and the
+ECO stage's hold repair cannot close it (runs/tile-route-2 section 6). The
+slice is carried through its clock tree on the tile's views, and through
+global route as a trial on the first routed tile's views. Every check that
+a final layout needs stands open in [signoff/pending](signoff/pending). The
+figures below come from the runs named, which are recorded in
+[runs/](runs/README.rst), and from commit 4b45fcb or earlier.
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
-| Writes sustained                               | 4.0 cells a cycle | 4.0                                | bench `workload` (7d159cd) |
-| Reads sustained                                | 4.0 cells a cycle | 4.0                                | bench `workload` (7d159cd) |
-| Read latency, all 16 banks                     | same, at most 9   | 8 to 8 cycles                      | bench `workload` (7d159cd) |
-| No bank read and written in one cycle          | assertion         | holds in all 10 bench runs         | bench (7d159cd)           |
-| Mutants caught (slice, all / control)          | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20              | `signoff --only mutants` (7d159cd) |
-| Line and branch coverage                       | 90%               | 100% / 100%                        | `signoff --only coverage` (7d159cd) |
-| No control output unknown after reset          | none              | none in 353 core and 96 ring cycles | `make check-fourstate` (57820d2) |
-| Tile setup WNS after placement (SS, ideal clock) | -56 ps or better | +19.7 ps, TNS 0                  | tile-place (7d159cd)      |
-| Slice setup WNS after placement                | -56 ps or better  | +3.1 ps, TNS 0                     | slice-place-3 (bd1766b)   |
-| Tile setup and hold after clock tree (placement parasitics) | met   | +7.7 ps, hold +4.9 ps              | tile-cts (7d159cd)        |
-| Tile setup and hold at global route            | met               | -61.1 ps, hold -55.1 ps (estimate) | tile-groute (7d159cd)     |
-| Tile global route overflow                     | none              | 0                                  | tile-groute-2 (57820d2, 7d159cd) |
-| Tile utilization at floorplan                  | 53%               | 52.7%                              | tile-place (7d159cd)      |
+| Writes sustained                               | 4.0 cells a cycle | 4.0                                | bench `workload` (8685755) |
+| Reads sustained                                | 4.0 cells a cycle | 4.0                                | bench `workload` (8685755) |
+| Read latency, all 16 banks                     | same, at most 9   | 8 to 8 cycles                      | bench `workload` (8685755) |
+| No bank read and written in one cycle          | assertion         | holds in all 10 bench runs         | bench (8685755)           |
+| Mutants caught, slice (all / control)          | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20              | `signoff --only mutants` (156c07c) |
+| Mutants caught, tile (all / control)           | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20              | `signoff --only mutants` (156c07c) |
+| Line and branch coverage                       | 90%               | 100% / 100%                        | `signoff --only coverage` (156c07c) |
+| No control output unknown after reset          | none              | none in 353 core and 96 ring cycles | `make check-fourstate` (4b45fcb, CI) |
+| Tile setup after clock tree (estimated)        | met               | +22.0 ps, hold +5.0 ps             | tile-route-2 (e21540b)    |
+| Tile global route overflow                     | none              | 0                                  | tile-route-2 (e21540b)    |
+| Tile detailed route                            | no violation      | 3 after 64 passes                  | tile-route-2 (bf14d8f)    |
+| Tile setup, extracted (SS)                     | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
+| Tile hold, extracted (FF)                      | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
+| Tile DRC (sign-off deck, 57 of 285 windows)    | no violation      | 0 outside the stock classes        | first route, scratch (c3cda51) |
+| Tile static IR drop                            | at most 0.5%      | 0.33%                              | first route, scratch (c3cda51) |
+| Tile clock skew / clock slew (TT)              | see specification | 61.0 ps / 55.5 ps                  | first route, scratch (c3cda51) |
+| Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
+| Slice setup after clock tree (estimated)       | met               | +0.9 ps, hold +5.3 ps              | slice-place-4 (8e55583, trial) |
+| Slice global route overflow                    | none              | 14, at the spine's foot            | slice-place-4 (8e55583, trial) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
-| SLVT share                                     | at most 32%       | tile 0.0%, slice 0.0%              | tile-place, slice-place-3 |
+| SLVT share                                     | at most 32%       | tile 1 cell, slice 0.0%            | tile-place, slice-place-3 |
 | Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the placed tile (57820d2) |
-| Tile detailed route                            | no violation      | 11,039 after three passes (running) | tile-route-1 (7d159cd)   |
-| Static IR drop, flat timing, DRC, LVS          | see specification | not run on a final layout          |                           |
+| Slice static IR drop, flat timing, slice DRC and LVS | see specification | not run on a final layout   |                           |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
-sign-off configuration (lock, design, bench, coverage and mutants pass at
-both levels, and the early checks pass on the placed tile and the slice's
-netlist), the flow through detailed placement of both levels with the
-slice's placement timing, the tile's clock tree with its SRAM clock buffers,
-the tile's global route without overflow, the slice's grid for the chip's
-bumps, and the project's own checks (four-state reset simulation, scan
-shift, flat timing, and the SLVT, utilization, channel, skew and IR-sum
-metrics), each seen to fail on a bad input.
+sign-off configuration, the flow of both levels through global route, the
+tile's detailed route (3 router violations left after 64 passes), the
+tile's SRAM clock nets on a wide rule and aimed on the global route, the
+slice's clock trees and grid, and the project's own checks (four-state
+reset simulation, scan shift, flat timing, and the SLVT, utilization,
+channel, skew and IR-sum metrics), each seen to fail on a bad input. The
+tile's mutant run now builds, since the slice's RTL no longer names the
+tile's internal scopes, and its 'tool:' item is closed.
 
-Open: the tile's detailed route (11,039 violations after three of its passes,
-still running), GDS and hand-off views; its timing at
-global route (setup -61.1 ps on a port-to-bank path, hold -55.1 ps at the
-SRAM inputs of bank 3, whose clock arrives later over the routed channel
-than the placement estimate); the slice's clock tree, routing and GDS; the
-full sign-off at both levels in both modes; the flat timing and the scan
-shift of the slice, which need the final layouts; and `make signoff`, which
-has not yet been run from a clean checkout. The tile's mutant run is a fault
-of the tool (listed with the reason 'tool:' in signoff/pending), and the
-slice's mutant run, whose draw covers the tile's logic, stands in for it.
+Open: hold at the tile's SRAM inputs at FF (-68.6 ps extracted), whose cause
+is the SRAM clock net's climb up its channel, wire delay that does not speed
+up at FF as the register tree does (runs/tile-route-2 section 6); the ECO
+stage, whose hold repair reached its buffer limit (9,826 buffers, -20.4 ps)
+and whose route did not converge, so the committed flow reaches no GDS; the
+tile's setup of -18.5 ps at a clock-gate enable and 32 slew misses, seen
+on the first route; the slice's overflow at the spine's foot on the routed
+tile's views (design-review finding 9); the slice's route, GDS and full
+sign-off; flat timing and the slice's scan shift, which need final layouts;
+and `make signoff` from a clean checkout. Two tile mutants survive: a write
+enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
+masks whenever it differs, and a clock gate's test enable stuck at 1, which
+only clocks registers that reload their own values. Neither changes a port
+in functional mode, as read from the RTL and seen in a simulation with the
+test enable held high, so no functional test can catch them. The slice's
+one survivor, in a synchronizer's unreset edge detector, is unobservable at
+the ports for the same kind of reason.
 
 ## RTL freeze
 
@@ -115,7 +130,7 @@ with their figures.
 |------------------------|---------------------------------------------------------------|
 | `make ci`              | The test command: bench, coverage, mutants and early checks of both levels, the four-state reset simulation, the tile's flow through placement, and the floorplan check |
 | `make tile-place`      | The tile through synthesis, floorplan, grid, scan and placement |
-| `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-gds` | The tile's later stages, each from the one before |
+| `make tile-cts`, `tile-grt`, `tile-aim`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | The tile's later stages, each from the one before |
 | `make tile-views`      | The tile's LEF abstract and Liberty views, one corner a session |
 | `make slice-place`, `slice-cts`, ..., `slice-gds` | The same stages of the slice, on the tile's views |
 | `make signoff`         | Both levels to GDS, then `signoff` at each level and the project's own checks |
