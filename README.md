@@ -138,8 +138,8 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 14 minutes at commit
-7838f0e.
+`make ci` passed on a clean clone with an empty HOME in 13 minutes at commit
+4b45fcb (later commits change only documents, records and open items).
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
