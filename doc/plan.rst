@@ -340,6 +340,19 @@ the lane combine. Cells keep 4.32 um clear of every SRAM on each side, which
 leaves the bank channels free of cells and a band under the row where the
 channels' nets turn into the logic region.
 
+The SRAMs' clock pins stand at the top of their channel, about 88 um above
+the logic region, and each pair's two pins face each other across it. A wire
+of that length carrying both pins (50 fF) is slow at every corner alike,
+while the registers' tree speeds up at FF, so the SRAMs clocked about 130 ps
+after the registers at FF on the first route (hold at the SRAM inputs). Each
+channel therefore holds one exception to the keep-out: a short row at its
+top, about 6 um wide and clear of both SRAMs by 0.43 um, with a tap cell at
+each end and a placement blockage over it. A buffer at the channel's foot,
+fed from the ungated tree, drives a wide wire up the channel to a repeater
+in that row, and the repeater drives the two clock pins beside it. The
+climb then carries one buffer input, and the pins' load hangs on a short
+net whose delay is a cell's.
+
 Every tile pin sits on the spine-facing edge (east at R0) on M4 and M6, on
 tracks and clear of the M6 straps. The pins fill the southern 110 um of that
 edge, beside the logic region, so that no port net has to come down the

@@ -50,15 +50,26 @@ proc ungated {net root} {
 # The SRAM clock nets climb the bank channels, where placement estimates
 # missed their delay by up to 100 ps. Each buffer tries the likeliest taps
 # of the ungated tree, each routed and measured.
+# Each foot buffer drives its channel-top repeater, which drives the SRAMs.
+proc sram_of {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      return [$iterm getInst]
+    }
+    if {[string match sram_clktop_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [sram_of [$iterm getInst]]
+    }
+  }
+  return ""
+}
 set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[string match sram_clkbuf_* [$inst getName]]} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "clk"} {
-        lappend sram_buffers $inst [$iterm getInst]
-        break
-      }
+    set sram [sram_of $inst]
+    if {$sram eq ""} {
+      error "[$inst getName] reaches no SRAM clock pin"
     }
+    lappend sram_buffers $inst $sram
   }
 }
 
@@ -76,7 +87,7 @@ if {[llength $sram_buffers] > 0} {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[string match sram_clkbuf_* [$inst getName]]} continue
+    if {[string match sram_clk* [$inst getName]]} continue
     if {![ungated [$output getNet] $root]} continue
     lappend taps [list [$output getNet] [arrival [$inst getName]/Y] $inst]
   }
@@ -128,6 +139,20 @@ if {[llength $sram_buffers] > 0} {
   }
 
   estimate_parasitics -global_routing
+  # The fast corner's arrivals show whether the SRAMs still clock late
+  # against the registers there, which sets hold at the SRAM inputs.
+  set early {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  puts [format "SRAM clocks: register clock arrival mean at the fast corner %.1f ps" $early_mean]
+  foreach {buffer sram} $sram_buffers {
+    set pin [get_pins [$sram getName]/clk]
+    puts [format "SRAM clocks: %s at the fast corner %.1f ps, %+.1f ps from the registers' mean" \
+      [$sram getName] [get_property $pin arrival_min_rise] \
+      [expr {[get_property $pin arrival_min_rise] - $early_mean}]]
+  }
   foreach {buffer sram} $sram_buffers {
     set pin [get_pins [$sram getName]/clk]
     puts [format "SRAM clocks: %s at %.1f ps, slew %.1f ps, from %s" [$sram getName] \

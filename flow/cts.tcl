@@ -112,10 +112,63 @@ if {[llength $sram_clocks] > 0} {
     }
   }
 
-  # Each SRAM clock net climbs its channel to pins at the far end of the
-  # row, so it is drawn wide, or its slew passes the SRAM's limit.
+  # The foot buffer's net climbs the channel to a repeater in the
+  # channel-top row (floorplan), which drives the two clock pins beside it.
+  # The climb is drawn wide. Its load is one buffer input, so its delay is
+  # small at every corner; the pins' 50 fF hang on the repeater's short
+  # net, whose delay is a cell's and scales with the registers' tree.
   create_ndr -name sram_clock -width $sram_clock_widths -spacing $sram_clock_spacing
   set sram_rule [$block findNonDefaultRule sram_clock]
+
+  # A wide wire on the SRAM's own pin layer would merge with the pin into a
+  # shape that is not a rectangle, so there the rule keeps the layer's width.
+  foreach macro $late_clock_macros {
+    foreach pin [[$::db findMaster $macro] findMTerm clk] {
+      foreach shape [[lindex [$pin getMPins] 0] getGeometry] {
+        set layer [$shape getTechLayer]
+        set layer_rule [$sram_rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          $layer_rule setWidth [$layer getWidth]
+        }
+      }
+    }
+  }
+
+  # The channel-top rows come back from the floorplan's record, each cut to
+  # a tap cell, the repeater and a tap cell in the middle of its span, so
+  # that no other cell can take a site there. The placement blockage that
+  # kept the placer out goes, as the row check counts a blocked site as no
+  # row at all.
+  set record [odb::dbStringProperty_find $block channel_top_rows]
+  if {$record eq "NULL"} {
+    error "the floorplan recorded no channel-top rows"
+  }
+  set site         [[lindex [$block getRows] 0] getSite]
+  set site_width   [$site getWidth]
+  set tap_master   [$::db findMaster TAPCELL_ASAP7_75t_L]
+  set buffer_master [$::db findMaster $sram_clock_buffer]
+  set tap_sites    [expr {[$tap_master getWidth] / $site_width}]
+  set buffer_sites [expr {[$buffer_master getWidth] / $site_width}]
+  set top_rows {}
+  foreach entry [$record getValue] {
+    lassign $entry name x0 y0 orient sites
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] == $x0 && [$box yMin] == $y0} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+    set used [expr {2 * $tap_sites + $buffer_sites}]
+    set start [expr {$x0 + (($sites - $used) / 2) * $site_width}]
+    set row [odb::dbRow_create $block $name $site $start $y0 $orient HORIZONTAL $used $site_width]
+    lappend top_rows $row
+    foreach {side x} [list west $start east [expr {$start + ($tap_sites + $buffer_sites) * $site_width}]] {
+      set tap [odb::dbInst_create $block $tap_master ${name}_tap_$side]
+      $tap setOrient $orient
+      $tap setLocation $x $y0
+      $tap setPlacementStatus FIRM
+    }
+  }
 
   set buffer_master [$::db findMaster $sram_clock_buffer]
   set taps [lsort -real -index 1 $taps]
@@ -123,16 +176,37 @@ if {[llength $sram_clocks] > 0} {
   foreach group $groups {
     lassign $group x y members
     set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$count]
-    set net [odb::dbNet_create $block sram_clknet_$count]
-    $net setSigType CLOCK
-    $net setNonDefaultRule $sram_rule
-    [$buffer findITerm Y] connect $net
-    foreach iterm $members {
-      $iterm connect $net
-    }
+    set climb [odb::dbNet_create $block sram_climb_$count]
+    $climb setSigType CLOCK
+    $climb setNonDefaultRule $sram_rule
+    [$buffer findITerm Y] connect $climb
     [$buffer findITerm A] connect [lindex $taps 0 0]
     $buffer setLocation [expr {round($x)}] [expr {$y - 2 * $::dbu}]
     $buffer setPlacementStatus PLACED
+
+    set top_row ""
+    foreach row $top_rows {
+      set box [$row getBBox]
+      if {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) < $sram_clock_reach * $::dbu} {
+        set top_row $row
+      }
+    }
+    if {$top_row eq ""} {
+      error "no channel-top row over the SRAM clock pins at x [expr {$x / $::dbu}] um"
+    }
+    set box        [$top_row getBBox]
+    set top_x      [expr {[$box xMin] + $tap_sites * $site_width}]
+    set repeater [odb::dbInst_create $block $buffer_master sram_clktop_$count]
+    set net [odb::dbNet_create $block sram_clknet_$count]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $climb
+    [$repeater findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    $repeater setOrient [$top_row getOrient]
+    $repeater setLocation $top_x [$box yMin]
+    $repeater setPlacementStatus FIRM
     lappend sram_buffers $buffer [[lindex $members 0] getInst]
     incr count
   }

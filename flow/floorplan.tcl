@@ -132,6 +132,49 @@ tapcell \
   -halo_width_x   $keepout_x \
   -halo_width_y   $keepout_y
 
+# ----------------------------------------------------------------------------
+# Channel-top rows
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin stands at the top of its bank channel, 88 um above the
+# logic. A wire that long to two clock pins is slow at every corner alike,
+# so the SRAMs clock late against the registers at the fast corner. A row
+# at the channel's top takes a repeater next to the pins. The rows stand
+# here for the power grid to draw their rails; the grid stage takes them out
+# again so that placement sees the rows it always had, and the clock tree
+# stage puts them back with tap cells at their ends (channel_top_rows).
+if {$design eq "sbuf_tile"} {
+  set site       [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set top_y      [expr {round(($core_top - [microns $row_height]) * $dbu)}]
+  set orient     ""
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $top_y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  if {$orient eq ""} {
+    error "no row at the core's top to take the channel-top rows' orientation from"
+  }
+  set channel_rows {}
+  set clearance  [expr {8 * $site_width}]
+  foreach bank [lsort -integer [dict keys $srams]] {
+    set west [[[$block findInst [dict get $srams $bank lo]] getBBox] xMax]
+    set east [[[$block findInst [dict get $srams $bank hi]] getBBox] xMin]
+    set x0   [expr {(($west + $clearance + $site_width - 1) / $site_width) * $site_width}]
+    set x1   [expr {(($east - $clearance) / $site_width) * $site_width}]
+    set sites [expr {($x1 - $x0) / $site_width}]
+    odb::dbRow_create $block channel_top_$bank $site $x0 $top_y $orient HORIZONTAL $sites $site_width
+    odb::dbBlockage_create $block $x0 $top_y $x1 [expr {$top_y + $row_height}]
+    lappend channel_rows [list channel_top_$bank $x0 $top_y $orient $sites]
+    puts [format "Channel-top row of bank %d: %.3f to %.3f um at %.3f um, %s" \
+      $bank [microns $x0] [microns $x1] [microns $top_y] $orient]
+  }
+  odb::dbStringProperty_create $block channel_top_rows $channel_rows
+}
+
 report_design_area
 
 write_db $output/2_floorplan.odb

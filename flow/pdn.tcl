@@ -55,10 +55,16 @@ foreach {lower upper cut_pitch} $core_connects {
 # ----------------------------------------------------------------------------
 
 # Each macro's own supply pins are joined from the straps above it
+# The tile's rows are already cut around its SRAMs by the tap cells' keep-out,
+# so a halo here would only keep the rails off the channel-top rows (see the
+# floorplan), which then have no strap to connect to. Without it the tile's
+# grid differs from the one with it only by those rows' rails, their vias
+# and the channel straps that now reach them.
+set macro_grid_halo [expr {$design eq "sbuf_tile" ? {0 0} : $macro_keepout}]
 foreach {cells lower upper cut_pitch} $macro_connects {
   set grid_name [lindex $cells 0]
   define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $cells \
-    -orient {R0 MY} -halo $macro_keepout
+    -orient {R0 MY} -halo $macro_grid_halo
   if {$cut_pitch eq {}} {
     add_pdn_connect -grid $grid_name -layers [list $lower $upper]
   } else {
@@ -67,6 +73,13 @@ foreach {cells lower upper cut_pitch} $macro_connects {
 }
 
 pdngen
+
+# The channel-top rows leave with their rails drawn (floorplan)
+foreach row [$block getRows] {
+  if {[string match channel_top_* [$row getName]]} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # The rails end on the die edge, where pdngen makes pins of them too. Only
 # the strap layers stay pins, so the level above sees no rail stubs.
