@@ -216,6 +216,16 @@ view are estimates.
      - 0
      - 3; ECO route 36,200 after 3 passes
      - 14,521 (56%)
+   * - tile-route-3
+     - sbuf_tile
+     - a1b8b07
+     - Detailed route, 27 passes; ECO started
+     - -20.4 (extracted, before the ECO)
+     - -50.1
+     - -5.7 ps (FF, extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - 14,430 (55%) after the tree
    * - slice-place-4
      - sbuf_slice
      - 8e55583 (scratch)
@@ -239,3 +249,4 @@ Records:
 - `slice-cts-2 <slice-cts-2.rst>`_
 - `tile-route-2 <tile-route-2.rst>`_
 - `slice-place-4 <slice-place-4.rst>`_
+- `tile-route-3 <tile-route-3.rst>`_

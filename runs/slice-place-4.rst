@@ -44,3 +44,14 @@ crossing the spine's foot). The same netlist on the views after the tile's
 clock tree (slice-cts-2) routed without overflow, so the routed views' pins
 or the placement they lead to move the crossing. It was not analysed
 further, and no detailed route was run.
+
+A later reading of the overflowed database (``5_1_grt_failed.odb`` of this
+trial, shapes of VDD and VSS listed by script) found a pair of the top's
+M5 straps in exactly that column (VSS at x = 249.79 to 250.01 um, VDD at
+250.08 to 250.30 um, from y = 1.1 to 38.9 um), each joined to the M2 rails
+by a stacked via at every row, so M3 and M4 landing pads stand every 0.54
+um of each strap. Those stacks narrow the horizontal layers in that column,
+where the south band's nets cross into the spine. This is a reading, not a
+tested cause: by the settings' offset and pitch a pair also stands at the
+spine's west edge (x = 179.7 um), where nothing overflowed, and no route has
+been run with the straps moved.

@@ -1,0 +1,156 @@
+.. ============================================================================
+.. tile-route-3.rst
+.. Bank tile with a repeater at the top of each bank channel for the SRAM clocks
+.. ============================================================================
+
+=====================================================
+tile-route-3: SRAM clock repeaters at the channel top
+=====================================================
+
+The tile was rebuilt from its floorplan at commit a1b8b07, at 8 threads,
+with the committed flow (``make tile-route``). The change answers the hold
+miss of tile-route-2 section 6: the SRAMs clocked about 130 ps after the
+launching registers at FF, because each pair's clock pins hung at the end
+of an 88 um climb up the bank channel.
+
+1 Cause and change
+==================
+
+On the routed tile-route-2 database the extracted climb of each SRAM clock
+net had a total resistance of about 3.1 kOhm (3,032 to 3,210 Ohm summed
+over its SPEF resistors) and drove the two SRAM clock pins, 25 fF each. The
+detailed router had laid the climb on M3 (and a stretch of M2 at the top),
+where the global route had used M5. About 33 Ohm/um over roughly 95 um of
+wire is M3's figure for a plain wire (36 Ohm/um in the platform's table), so
+the wide rule bought no lower resistance in the extraction. A delay of R times 50 fF does not
+scale with the corner, so the SRAMs lagged the registers' tree at FF.
+
+Each channel now holds a short row at its top, clear of both SRAMs by 0.43
+um, with a tap cell at either end and a repeater (BUFx12f) between them.
+The foot buffer, fed from the ungated tree as before, drives the climb to
+the repeater alone, and the repeater drives the two clock pins beside it.
+The climb keeps the wide rule; the rule keeps the layer's own width on M4,
+the SRAM pin layer, from the start (tile-route-2 section 5, Rect_Only), so
+the ECO stage no longer has a rule change to reroute for.
+
+Three faults were met on the way, each in a scratch run of the stage:
+
+- ``PDN-0179 Unable to repair all channels``: the macro grid's halo kept
+  the core grid's rails and straps off the new rows. The tile's rows are
+  already cut around the SRAMs by the tap cells' keep-out, so the macro
+  grid's halo is now 0 in the tile. Comparing the two grids shape by shape,
+  the only differences are the rows' rails, their vias and the channel
+  straps that now reach them (8 straps lengthened, 56 shapes added).
+- ``DPL-0036`` (24 buffers not placed): with the rows present, global
+  placement put timing buffers of the SRAM input nets over the SRAMs. The
+  rows now leave after the grid is drawn and come back in the clock tree
+  stage, so placement sees the rows it always had.
+- ``DPL-0004`` (placed in rows check failed, 12 cells): the row check counts
+  a site under a placement blockage as no row. The blockage goes when the
+  rows come back, and each row is cut to exactly tap cell, repeater and tap
+  cell, so no other cell can take a site there.
+
+2 Figures through the SRAM clock aim
+====================================
+
+Estimated parasitics (placement, then global route).
+
+==================================  ==================================  ===================================
+Stage                               tile-route-2 (e21540b, bf14d8f)     tile-route-3 (a1b8b07)
+==================================  ==================================  ===================================
+Clock tree, setup / hold            +22.0 ps / +5.0 ps                  +18.3 ps / +6.4 ps, 543 hold buffers
+Area after the tree                 not recorded                        14,430 um2 (55%)
+Global route                        0 overflow, 6 minutes               0 overflow, 534 s
+Setup / hold at global route        -61.1 ps / -55.1 ps (tile-route-1)  -8.7 ps / -6.8 ps
+SRAM clocks at SS after the aim     261.3 to 289.0 ps (target 287.0)    276.0 to 282.6 ps (target 279.9)
+SRAM clock slew at SS               80 to 102 ps                        48.9 to 50.4 ps
+SRAMs against the registers at FF   about +130 ps (extracted)           -5.4 to -1.3 ps (estimate)
+Setup / hold after the aim          -4.9 ps / -7.9 ps                   -10.3 ps / -8.1 ps, TNS -20.3 ps
+==================================  ==================================  ===================================
+
+The fast-corner line is new in the aim stage's log (minimum rise arrival at
+each SRAM clock pin against the mean over the registers, 162.0 ps)::
+
+   SRAM clocks: register clock arrival mean at the fast corner 162.0 ps
+   SRAM clocks: g_bank\[0\].u_bank.u_sram_lo.u_macro at the fast corner 156.8 ps, -5.2 ps from the registers' mean
+   SRAM clocks: g_bank\[1\].u_bank.u_sram_lo.u_macro at the fast corner 156.6 ps, -5.4 ps from the registers' mean
+   SRAM clocks: g_bank\[2\].u_bank.u_sram_lo.u_macro at the fast corner 160.7 ps, -1.3 ps from the registers' mean
+   SRAM clocks: g_bank\[3\].u_bank.u_sram_lo.u_macro at the fast corner 160.1 ps, -1.9 ps from the registers' mean
+
+The worst hold path left after the aim is an SRAM write-data pin at FF,
+with a launch 144.4 ps into the tree against 177.9 ps at the SRAM (both
+with the 5% derate), and the SRAM's 50 ps hold time::
+
+                     144.4  144.4   clock network delay (propagated)
+                              229.8 v g_bank[1].u_bank.u_sram_hi.u_macro/wd_in[56] (fakeram_256x128)
+                     177.9  177.9   clock network delay (propagated)
+                      50.0  237.9   library hold time
+                             -8.1   slack (VIOLATED)
+
+The worst setup path runs from ``rd_addr_q[1]_reg`` to bank 0's SRAM
+address (-10.3 ps). Both are left to the ECO stage on extracted parasitics.
+
+3 Detailed route and extraction
+===============================
+
+The detailed router (64 passes allowed, seed 1) reached no violation after
+27 passes in 2,629 s, against 3 left after 64 passes in tile-route-2::
+
+   pass   0      1     2     3    4    5    6    7    8   9  10  11  12  13  14 to 25  26
+   left   13677  5081  3580  1167 801  478  303  232  131 59  38  21  17  17  2       0
+
+The antenna check after the route found 0 net and 0 pin violations.
+
+The ECO stage (commit a1b8b07) extracted the routed tile with OpenRCX and
+timed it at SS and FF before any repair::
+
+   ECO before:
+   worst slack max -20.4
+   worst slack min -5.7
+   tns max -50.1
+
+Hold at FF went from -68.6 ps on tile-route-2's extraction to -5.7 ps. The
+check found 23 slew misses at SS, 18 of them at the D pins of the input
+port registers (worst 486.7 ps at ``wr_data_q[578]_reg/D`` against the
+320 ps limit), as on the first route. The setup paths were not listed by
+the stage and were not read.
+
+The layout pictures, from ``flow/picture.tcl`` on this run's
+``5_3_route.odb``: ``images/sbuf_tile_route3.png`` (whole tile) and
+``images/sbuf_tile_channel_top.png`` (bank 0's channel top, x = 132 to 152
+um, y = 126 um to the die's top: the wide climb on M3 up the channel's
+middle to the repeater between its two tap cells, and the short net from
+the repeater to the two clock pins at the SRAMs' edges).
+
+4 Open
+======
+
+The ECO stage's repair and its full route, fill, GDS, views and the tile's
+full sign-off have not finished on this layout; section 5 gives how far the
+ECO stage got. The figures of section 2 are estimates from global-route
+parasitics; those of section 3 come from the flow's own extraction, not
+from sign-off.
+
+5 ECO stage
+===========
+
+On the extracted parasitics the ECO stage's repair (commit a1b8b07) did the
+following, from its log:
+
+==================================  ===========================================
+Step                                Result
+==================================  ===========================================
+Slew and capacitance repair         27 slew misses, 22 buffers in 27 nets
+Setup repair                        3 endpoints (worst bank 0's SRAM ``ce_in``),
+                                    3 cells resized (1 up, 2 to SLVT), +0.1 ps
+Hold repair (8 ps margin)           295 endpoints, 320 buffers, +8.0 ps
+Cells new, resized or moved         344
+==================================  ===========================================
+
+against 9,826 hold buffers, stopped at the resizer's limit at -20.4 ps, on
+tile-route-2. The figures after repair are the resizer's own, on extracted
+parasitics with the new cells' nets estimated. The incremental global route
+that followed ended with a warning (``GRT-0115 Global routing finished with
+congestion``), and the stage then began its full detailed route of the
+block. That route had not finished when this record was written; its state
+is given in the README's status.

@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile, first route](runs/images/sbuf_tile_route.png)
+![Routed bank tile, third route before its ECO (tile-route-3, a1b8b07)](runs/images/sbuf_tile_route3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -20,16 +20,23 @@ found in the plan and the test or run that covers each.
 ## Status
 
 The design is not signed off. The RTL is frozen (see below). The tile has
-been routed twice with its committed flow, and its first route was finished
-by hand to fill, GDS and views in a scratch build and taken through a first
-full sign-off run (the picture above). The committed flow does not yet reach
-a GDS, because hold at the SRAM inputs misses at FF after extraction and the
-ECO stage's hold repair cannot close it (runs/tile-route-2 section 6). The
-slice is carried through its clock tree on the tile's views, and through
-global route as a trial on the first routed tile's views. Every check that
-a final layout needs stands open in [signoff/pending](signoff/pending). The
-figures below come from the runs named, which are recorded in
-[runs/](runs/README.rst), and from commit 4b45fcb or earlier.
+been routed three times with its committed flow. Its first route was
+finished by hand to fill, GDS and views in a scratch build and taken through
+a first full sign-off run. The picture above is the third route. Hold at the SRAM inputs then
+missed at FF after extraction (-68.6 ps), because each SRAM pair's clock
+hung at the end of an 88 um wire up its bank channel. The third route
+(runs/tile-route-3, commit a1b8b07) puts a repeater in a short row at the
+top of each channel: the SRAMs now clock within 5.4 ps of the registers at
+FF on global-route estimates, against about +130 ps before; the router left
+no violation after 27 passes, and the flow's extraction gives hold -5.7 ps
+and setup -20.4 ps before the ECO stage. That stage, fill, GDS, views and
+sign-off have not finished on it, so the committed flow has still reached
+no tile GDS. The slice is carried through its clock tree on
+the tile's views, and through global route as a trial on the first routed
+tile's views. Every check that a final layout needs stands open in
+[signoff/pending](signoff/pending). The figures below come from the runs
+named, which are recorded in [runs/](runs/README.rst), and from commit
+a1b8b07 or earlier.
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -43,9 +50,11 @@ figures below come from the runs named, which are recorded in
 | No control output unknown after reset          | none              | none in 353 core and 96 ring cycles | `make check-fourstate` (4b45fcb, CI) |
 | Tile setup after clock tree (estimated)        | met               | +22.0 ps, hold +5.0 ps             | tile-route-2 (e21540b)    |
 | Tile global route overflow                     | none              | 0                                  | tile-route-2 (e21540b)    |
-| Tile detailed route                            | no violation      | 3 after 64 passes                  | tile-route-2 (bf14d8f)    |
-| Tile setup, extracted (SS)                     | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
-| Tile hold, extracted (FF)                      | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
+| Tile detailed route                            | no violation      | 0 after 27 passes                  | tile-route-3 (a1b8b07)    |
+| Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
+| Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
+| Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
+| Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
 | Tile DRC (sign-off deck, 57 of 285 windows)    | no violation      | 0 outside the stock classes        | first route, scratch (c3cda51) |
 | Tile static IR drop                            | at most 0.5%      | 0.33%                              | first route, scratch (c3cda51) |
 | Tile clock skew / clock slew (TT)              | see specification | 61.0 ps / 55.5 ps                  | first route, scratch (c3cda51) |
@@ -60,24 +69,27 @@ figures below come from the runs named, which are recorded in
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
 sign-off configuration, the flow of both levels through global route, the
-tile's detailed route (3 router violations left after 64 passes), the
-tile's SRAM clock nets on a wide rule and aimed on the global route, the
+tile's SRAM clocks with a repeater at each channel's top, fed by a foot
+buffer aimed on the global route, the
 slice's clock trees and grid, and the project's own checks (four-state
 reset simulation, scan shift, flat timing, and the SLVT, utilization,
 channel, skew and IR-sum metrics), each seen to fail on a bad input. The
 tile's mutant run now builds, since the slice's RTL no longer names the
 tile's internal scopes, and its 'tool:' item is closed.
 
-Open: hold at the tile's SRAM inputs at FF (-68.6 ps extracted), whose cause
-is the SRAM clock net's climb up its channel, wire delay that does not speed
-up at FF as the register tree does (runs/tile-route-2 section 6); the ECO
-stage, whose hold repair reached its buffer limit (9,826 buffers, -20.4 ps)
-and whose route did not converge, so the committed flow reaches no GDS; the
-tile's setup of -18.5 ps at a clock-gate enable and 32 slew misses, seen
-on the first route; the slice's overflow at the spine's foot on the routed
-tile's views (design-review finding 9); the slice's route, GDS and full
-sign-off; flat timing and the slice's scan shift, which need final layouts;
-and `make signoff` from a clean checkout. Two tile mutants survive: a write
+Open: the tile's third route (runs/tile-route-3) has yet to pass its ECO
+stage on extracted parasitics, fill, GDS, views and full sign-off; its
+timing after the SRAM clock aim is setup -10.3 ps and hold -8.1 ps on
+estimates, and the second route's extracted hold of -68.6 ps has not been
+measured again on the new clock structure. The ECO stage routes the whole
+block again once a cell changes (about an hour). Seen on the first route
+and left to the ECO: setup of -18.5 ps at a clock-gate enable and 32 slew
+misses. Also open: the slice's overflow at the spine's foot on the routed
+tile's views (design-review finding 9; a pair of the top's M5 straps with
+via stacks at every row stands in the overflowed column, which is a reading
+and not a tested cause, runs/slice-place-4); the slice's route, GDS and
+full sign-off; flat timing and the slice's scan shift, which need final
+layouts; and `make signoff` from a clean checkout. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
