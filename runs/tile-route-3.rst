@@ -125,9 +125,9 @@ the repeater to the two clock pins at the SRAMs' edges).
 4 Open
 ======
 
-The ECO stage's repair and its full route, fill, GDS, views and the tile's
-full sign-off have not finished on this layout; section 5 gives how far the
-ECO stage got. The figures of section 2 are estimates from global-route
+The ECO stage's full route, fill, GDS, views and the tile's full sign-off
+have not run to the end on this layout; section 5 gives how far the ECO
+stage got. The figures of section 2 are estimates from global-route
 parasitics; those of section 3 come from the flow's own extraction, not
 from sign-off.
 
@@ -152,5 +152,8 @@ tile-route-2. The figures after repair are the resizer's own, on extracted
 parasitics with the new cells' nets estimated. The incremental global route
 that followed ended with a warning (``GRT-0115 Global routing finished with
 congestion``), and the stage then began its full detailed route of the
-block. That route had not finished when this record was written; its state
-is given in the README's status.
+block. That route was stopped after two passes, when the session's
+results were landed, at 14,288 and then 5,415 violations, close to the
+first route of this run (13,677 and 5,081), where the ECO route of
+tile-route-2 stood at 55,314 and 38,599. The stage starts again from the
+saved ``5_3_route.odb``.

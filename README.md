@@ -29,9 +29,11 @@ hung at the end of an 88 um wire up its bank channel. The third route
 top of each channel: the SRAMs now clock within 5.4 ps of the registers at
 FF on global-route estimates, against about +130 ps before; the router left
 no violation after 27 passes, and the flow's extraction gives hold -5.7 ps
-and setup -20.4 ps before the ECO stage. That stage, fill, GDS, views and
-sign-off have not finished on it, so the committed flow has still reached
-no tile GDS. The slice is carried through its clock tree on
+and setup -20.4 ps before the ECO stage. That stage repaired 344 cells
+(320 hold buffers, against 9,826 on the second route) and its full route
+was stopped after two passes (14,288 and 5,415 violations, as the main
+route's first passes), so fill, GDS, views and sign-off have not run on it
+and the committed flow has still reached no tile GDS. The slice is carried through its clock tree on
 the tile's views, and through global route as a trial on the first routed
 tile's views. Every check that a final layout needs stands open in
 [signoff/pending](signoff/pending). The figures below come from the runs
@@ -77,12 +79,12 @@ channel, skew and IR-sum metrics), each seen to fail on a bad input. The
 tile's mutant run now builds, since the slice's RTL no longer names the
 tile's internal scopes, and its 'tool:' item is closed.
 
-Open: the tile's third route (runs/tile-route-3) has yet to pass its ECO
-stage on extracted parasitics, fill, GDS, views and full sign-off; its
-timing after the SRAM clock aim is setup -10.3 ps and hold -8.1 ps on
-estimates, and the second route's extracted hold of -68.6 ps has not been
-measured again on the new clock structure. The ECO stage routes the whole
-block again once a cell changes (about an hour). Seen on the first route
+Open: the tile's third route (runs/tile-route-3) has yet to finish its ECO
+stage's route (stopped after two passes), fill, GDS, views and full
+sign-off; the ECO's figures after repair (setup +0.1 ps, hold +8.0 ps) are
+the resizer's, with the new cells' nets estimated, and sign-off has not
+timed the layout. The ECO stage routes the whole block again once a cell
+changes (about 45 minutes). Seen on the first route
 and left to the ECO: setup of -18.5 ps at a clock-gate enable and 32 slew
 misses. Also open: the slice's overflow at the spine's foot on the routed
 tile's views (design-review finding 9; a pair of the top's M5 straps with
