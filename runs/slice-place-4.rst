@@ -55,3 +55,30 @@ where the south band's nets cross into the spine. This is a reading, not a
 tested cause: by the settings' offset and pitch a pair also stands at the
 spine's west edge (x = 179.7 um), where nothing overflowed, and no route has
 been run with the straps moved.
+
+3 Probes of the spine foot
+==========================
+
+Two scratch runs read this trial's clock-tree database (``4_cts.odb`` of
+the same scratch build), changed only the top's M5 grid in the south band
+(below y = 43 um), and ran the flow's global route with its settings (30
+congestion iterations, 0.25 on M2 to M7) at 6 threads. Nothing else was
+changed, and no placement was redone.
+
+=====================================  ============  ==============
+Change to the M5 grid                  Overflow      Iterations
+=====================================  ============  ==============
+None (this trial, above)               14 edges      30, not done
+Pair at x = 249.79 to 250.30 and its
+via stacks removed (590 shapes)        0             16
+Every south-band M5 strap and the
+vias on its column moved 2.7 um east
+(30,124 shapes), as an offset of 4.2
+in place of 1.5                        0             16
+=====================================  ============  ==============
+
+So the pair of straps with via stacks at every row on the spine's east
+edge is the cause of the overflow in this trial. The committed settings
+take the M5 offset of 4.2 um, which puts each spine edge halfway between
+two pairs. The probes moved only the south band's shapes; the committed
+grid moves the straps of the whole top, and its global route is the test.

@@ -81,11 +81,15 @@ set pin_track_step    2
 # tiles' M6 straps. M8 reaches down to the top's M5 straps and is left out
 # over the tiles, where its stacks would cross the tiles' parallel M6. Cut
 # pitches keep the stacked vias at the deck's spacing.
+# The M5 offset puts the spine's edges (x = 180.144 and 250.128 um) halfway
+# between two pairs: at offset 1.5 a pair with its M2-M5 via stacks at every
+# row stood on each edge, and the one at the east edge overflowed the south
+# band's crossing into the spine (runs/slice-place-4 section 2).
 set rail_width        0.018
 set supply_pin_layers {M9}
 
 set core_straps {
-  M5 {width 0.216 spacing 0.072 pitch 5.4  offset 1.500 options {}}
+  M5 {width 0.216 spacing 0.072 pitch 5.4  offset 4.200 options {}}
   M8 {width 2.0   spacing 3.4   pitch 10.8 offset 4.000 options {}}
   M9 {width 2.0   spacing 3.4   pitch 10.8 offset 6.236 options {-starts_with GROUND}}
 }
