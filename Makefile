@@ -134,10 +134,11 @@ $(BUILD)/$(2)/5_3_route.sig: $(BUILD)/$(2)/5_2_aim.odb flow/detail_route.tcl flo
 $(BUILD)/$(2)/5_3_route.odb: $(BUILD)/$(2)/5_3_route.sig
 	$$(call run,$(2),5_3_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/eco.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/eco.tcl flow/eco_route.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/5_4_eco.odb: $(BUILD)/$(2)/5_4_eco.sig
 	$$(call run,$(2),5_4_eco,$(OPENROAD) flow/eco.tcl)
+	$$(call run,$(2),5_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
 
 $(BUILD)/$(2)/6_final.sig: $(BUILD)/$(2)/5_4_eco.odb flow/final.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)

@@ -103,43 +103,20 @@ if {$rule ne "NULL"} {
   }
 }
 
-if {$changed > 0 || $narrowed > 0} {
+# The route runs in a session of its own (eco_route.tcl), as the main
+# route does. Run in this session, after the incremental global route, it
+# left none of its patch shapes in the database (0, against 47,821 after the
+# main route of tile-route-3): the router reported 2 violations, while
+# sign-off's check of the same layout found 15,055 minimum-area misses on M2
+# and the GDS lacked the patches' enclosures of V1.
+set reroute [expr {$changed > 0 || $narrowed > 0}]
+if {$reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route \
-    -output_drc  $output/5_4_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -verbose 1
 }
-
-check_antennas -report_file $output/5_4_eco_antennas.rpt
-global_connect
-check_placement -verbose
-check_supplies
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $output/5_4_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $output/5_4_eco.spef
-}
-puts "ECO after:"
-report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow \
-  -fields {slew cap fanout} > $output/5_4_eco.timing
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast \
-  -fields {slew cap fanout} >> $output/5_4_eco.timing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-file delete $output/5_4_eco_before.spef $output/5_4_eco.spef
-write_db $output/5_4_eco.odb
+odb::dbBoolProperty_create $block eco_reroute $reroute
+file delete $output/5_4_eco_before.spef
+write_db $output/5_4_eco_grt.odb
