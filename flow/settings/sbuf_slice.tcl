@@ -124,13 +124,17 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
 set routing_adjustment 0.25
+# The tile's set, with which the tile routes clean, in place of 0.25 on
+# every layer: with 0.25, global route overflowed only horizontally, in the
+# south band at the spine's east edge (x = 240 to 260 um), at 38% of the
+# capacity used over the whole level (runs/slice-place-5).
 set layer_adjustments {
-  M2 0.25
+  M2 0.30
   M3 0.25
-  M4 0.25
-  M5 0.25
-  M6 0.25
-  M7 0.25
+  M4 0.20
+  M5 0.15
+  M6 0.15
+  M7 0.15
 }
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
