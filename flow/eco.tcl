@@ -104,11 +104,9 @@ if {$rule ne "NULL"} {
 }
 
 # The route runs in a session of its own (eco_route.tcl), as the main
-# route does. Run in this session, after the incremental global route, it
-# left none of its patch shapes in the database (0, against 47,821 after the
-# main route of tile-route-3): the router reported 2 violations, while
-# sign-off's check of the same layout found 15,055 minimum-area misses on M2
-# and the GDS lacked the patches' enclosures of V1.
+# route does. The ECO route of tile-route-3 left none of the router's patch
+# shapes in the database, routed in this session or in its own; what was
+# tested is in runs/tile-route-3, sections 6 and 7, and the cause is open.
 set reroute [expr {$changed > 0 || $narrowed > 0}]
 if {$reroute} {
   foreach net [$block getNets] {

@@ -157,3 +157,79 @@ results were landed, at 14,288 and then 5,415 violations, close to the
 first route of this run (13,677 and 5,081), where the ECO route of
 tile-route-2 stood at 55,314 and 38,599. The stage starts again from the
 saved ``5_3_route.odb``.
+
+6 ECO stage run through, and a first sign-off of its layout
+===========================================================
+
+The ECO stage was run again from ``5_3_route.odb`` at commit 6e9138d (8
+threads, 3,206 s). Its repair was the same as in section 5 (344 cells).
+The full route in the same session went 14,288, 5,565 ... 11, 7, 2
+violations and stopped at 2 (M4 spacing between the ``clk``, ``rst_n`` and
+``rd_addr[31]`` wires at their pins on the east edge, x = 179.90 to 180.14
+um, y = 55.1 um). Antenna check: 0. The flow's extraction after the route:
+setup +4.9 ps, hold -5.3 ps (``rd_bank_q[5]`` to bank 0's high SRAM), one
+slew miss (``place5349/A``, 361.3 ps against 320). Fill, GDS and views then
+ran (92 s, 6 s, about 25 s a corner).
+
+``signoff run signoff/sbuf_tile.toml -j 6`` on that layout (13 minutes)
+gave, apart from the pending rows that no longer fail:
+
+=====================  ========================================================
+Check                  Result
+=====================  ========================================================
+slack                  setup met (+0.4 ps); hold -5.3 ps at FF in func and
+                       shift, one endpoint (``rd_addr_q[15]_reg`` to
+                       ``rdata_data[202]_reg/SI``)
+electrical             one slew miss at SS, ``place5349/A`` 361.3 ps
+routing                thousands of misses: 15,055 M2 minimum area, 3,067
+                       M3, 1,347 M4 and 569 M2 corner spacing, and others
+drc (57 windows)       9,738 V1 enclosure by M2, 1,508 M3 and 370 M2 corner
+                       spacing, 8 M4 spacing, 6 V1 corner spacing; 3 M2
+                       shapes of the database missing from the GDS
+lvs                    the same 3 M2 shapes missing from the GDS
+bench, coverage,       pass
+mutants, design, lock
+=====================  ========================================================
+
+The database held no patch shapes of the router in its nets (DEF written
+from ``5_4_eco.odb``: 0 ``RECT`` patches, against 47,821 in the DEF of
+``5_3_route.odb``), which accounts for the minimum-area and enclosure
+misses: the router counted its patches and reported 2 violations, while the
+layout lacked them. The main route runs in a session of its own; the ECO
+route ran in the repair's session, after the incremental global route. The
+ECO stage now writes its database after the global route and routes in a
+second session (``flow/eco_route.tcl``); section 7 gives the result.
+
+7 ECO route in a session of its own
+===================================
+
+At commit 4de751f the ECO stage was rerun from ``5_3_route.odb`` in a
+separate build (8 threads): repair 83 s, then the route in a session of its
+own, 3,068 s, 64 passes, ending at 2 violations as before. The figures after
+the route were the same as in section 6 (setup +4.9 ps, hold -5.3 ps, one
+slew miss at ``place5349/A``), and the DEF written from its
+``5_4_eco.odb`` again held no patch shape. Fill, GDS and views followed,
+and ``signoff run signoff/sbuf_tile.toml -j 6 --record`` on that layout gave
+the same misses as section 6.
+
+Two scratch runs of two router passes each (``detailed_route
+-droute_end_iter 1``, 4 threads, fresh sessions) wrote patches: 47,398 from
+``5_2_aim.odb`` and 48,300 from the ECO's database with its wires taken
+up. So neither the session nor the ECO's guides keep patches out of the
+database; the loss comes later in a long route that does not reach 0
+violations. The main route reached 0 after 27 passes and kept 47,821
+patches; the ECO route stayed at 2 from its 28th pass to its 64th, with 10
+passes skipped (``DRT-0200``). The cause is not found. Open: the tile's
+routing, drc and lvs checks fail on this layout for that reason, and the
+stage that fixes it has not been written.
+
+The remaining misses of the ECO layout are hold -5.3 ps at one scan input
+(``rdata_data[202]_reg/SI`` at FF, in both modes) and one slew miss
+(``place5349/A``, 361.3 ps against 320 at SS). A last repair round after the
+ECO route was tried in a scratch stage that rerouted only the touched nets
+(114, in a fresh session after an incremental global route): its first
+router pass reached 882,948 violations at 40% and it was stopped, so that
+stage was not kept.
+
+``make check-scan-tile`` on this layout's ``6_final.odb``: the 6 chains
+(544 to 545 flip-flops) shift correctly (SCAN PASS).
