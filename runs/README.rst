@@ -236,6 +236,26 @@ view are estimates.
      - 14 (spine foot)
      - not routed
      - 116,587 (79%)
+   * - tile-route-3, ECO and sign-off
+     - sbuf_tile
+     - 6e9138d, 4de751f
+     - ECO route (64 passes), fill, GDS, views, full sign-off
+     - +0.4 (sign-off, SS)
+     - 0
+     - -5.3 ps (sign-off, FF, one scan input)
+     - 0
+     - 2 (router); sign-off fails: router patches lost
+     - 14,455 (55%)
+   * - slice-place-5 (runs A and B)
+     - sbuf_slice
+     - 932597c, 2f14ec9
+     - Placement, clock tree, global route on the tile's ECO views
+     - -1.1 after the tree
+     - -1.5
+     - -10.1 ps, 15,886 hold cells
+     - 410 edges, 548 tracks (spine foot, run B)
+     - not routed
+     - 116,599 (79%)
 
 Records:
 
@@ -250,3 +270,4 @@ Records:
 - `tile-route-2 <tile-route-2.rst>`_
 - `slice-place-4 <slice-place-4.rst>`_
 - `tile-route-3 <tile-route-3.rst>`_
+- `slice-place-5 <slice-place-5.rst>`_

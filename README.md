@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile, third route before its ECO (tile-route-3, a1b8b07)](runs/images/sbuf_tile_route3.png)
+![Routed bank tile after its ECO stage, with fill (tile-route-3, ECO rerun at 4de751f)](runs/images/sbuf_tile_eco.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -19,26 +19,26 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The tile has
-been routed three times with its committed flow. Its first route was
-finished by hand to fill, GDS and views in a scratch build and taken through
-a first full sign-off run. The picture above is the third route. Hold at the SRAM inputs then
-missed at FF after extraction (-68.6 ps), because each SRAM pair's clock
-hung at the end of an 88 um wire up its bank channel. The third route
-(runs/tile-route-3, commit a1b8b07) puts a repeater in a short row at the
-top of each channel: the SRAMs now clock within 5.4 ps of the registers at
-FF on global-route estimates, against about +130 ps before; the router left
-no violation after 27 passes, and the flow's extraction gives hold -5.7 ps
-and setup -20.4 ps before the ECO stage. That stage repaired 344 cells
-(320 hold buffers, against 9,826 on the second route) and its full route
-was stopped after two passes (14,288 and 5,415 violations, as the main
-route's first passes), so fill, GDS, views and sign-off have not run on it
-and the committed flow has still reached no tile GDS. The slice is carried through its clock tree on
-the tile's views, and through global route as a trial on the first routed
-tile's views. Every check that a final layout needs stands open in
-[signoff/pending](signoff/pending). The figures below come from the runs
-named, which are recorded in [runs/](runs/README.rst), and from commit
-a1b8b07 or earlier.
+The design is not signed off. The RTL is frozen (see below). The tile's
+committed flow now runs through detailed route, ECO, fill, GDS and views,
+and its layout (runs/tile-route-3, ECO rerun at commit 4de751f) has had a
+full sign-off run: of its 34 checks 25 pass (among them equivalence,
+gate-level simulation, crossings, clocks, IR drop and power), 4 do not
+apply and 5 fail.
+Open there: hold -5.3 ps at one scan input and one slew miss, both left by
+the ECO's full reroute, and routing, DRC and LVS, which fail because the
+ECO route's database holds none of the router's patch shapes (15,055 M2
+minimum-area misses; the main route kept 47,821 patches, and the cause is
+not found). The slice is carried through global route on the tile's views:
+its spine foot still overflows (run B of runs/slice-place-5) after the top's
+M5 straps were moved off the spine's edges, which cleared the earlier
+trial's 14 edges. Reading the databases puts the cause in about 11,000 hold
+buffers on scan hops between flip-flops of different clock-tree leaves,
+which double the cells of an ingress lane's block at the spine's east edge;
+no run has tested a fix yet. Every check that a final layout needs stands
+open in [signoff/pending](signoff/pending). The figures below come from the
+runs named, which are recorded in [runs/](runs/README.rst), and from commit
+2f14ec9 or earlier.
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -56,16 +56,18 @@ a1b8b07 or earlier.
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
+| Tile setup / hold, sign-off, ECO layout        | met               | +0.4 ps (SS) / -5.3 ps (FF, one scan input) | sign-off, tile-route-3 (4de751f) |
+| Tile slew limit, sign-off, ECO layout          | none over         | 1 pin, 361.3 ps against 320        | sign-off, tile-route-3 (4de751f) |
+| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | fail: router patches missing from the database | sign-off, tile-route-3 (4de751f) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.6 mW                    | sign-off, tile-route-3 (4de751f) |
+| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.8 ps / 50.0 ps / 34.9 ps        | sign-off, tile-route-3 (4de751f) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
-| Tile DRC (sign-off deck, 57 of 285 windows)    | no violation      | 0 outside the stock classes        | first route, scratch (c3cda51) |
-| Tile static IR drop                            | at most 0.5%      | 0.33%                              | first route, scratch (c3cda51) |
-| Tile clock skew / clock slew (TT)              | see specification | 61.0 ps / 55.5 ps                  | first route, scratch (c3cda51) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
-| Slice setup after clock tree (estimated)       | met               | +0.9 ps, hold +5.3 ps              | slice-place-4 (8e55583, trial) |
-| Slice global route overflow                    | none              | 14, at the spine's foot            | slice-place-4 (8e55583, trial) |
+| Slice setup after clock tree (estimated)       | met               | -1.1 ps, hold -10.1 ps, 15,886 hold buffers | slice-place-5 run B (2f14ec9) |
+| Slice global route overflow                    | none              | 410 edges (548 tracks), spine foot | slice-place-5 run B (2f14ec9) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
 | SLVT share                                     | at most 32%       | tile 1 cell, slice 0.0%            | tile-place, slice-place-3 |
-| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the placed tile (57820d2) |
+| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the tile's ECO layout (4de751f) |
 | Slice static IR drop, flat timing, slice DRC and LVS | see specification | not run on a final layout   |                           |
 
 Closed: the specification, the reference model and the Murphi models, the
@@ -79,19 +81,19 @@ channel, skew and IR-sum metrics), each seen to fail on a bad input. The
 tile's mutant run now builds, since the slice's RTL no longer names the
 tile's internal scopes, and its 'tool:' item is closed.
 
-Open: the tile's third route (runs/tile-route-3) has yet to finish its ECO
-stage's route (stopped after two passes), fill, GDS, views and full
-sign-off; the ECO's figures after repair (setup +0.1 ps, hold +8.0 ps) are
-the resizer's, with the new cells' nets estimated, and sign-off has not
-timed the layout. The ECO stage routes the whole block again once a cell
-changes (about 45 minutes). Seen on the first route
-and left to the ECO: setup of -18.5 ps at a clock-gate enable and 32 slew
-misses. Also open: the slice's overflow at the spine's foot on the routed
-tile's views (design-review finding 9; a pair of the top's M5 straps with
-via stacks at every row stands in the overflowed column, which is a reading
-and not a tested cause, runs/slice-place-4); the slice's route, GDS and
-full sign-off; flat timing and the slice's scan shift, which need final
-layouts; and `make signoff` from a clean checkout. Two tile mutants survive: a write
+Open: on the tile, the lost patches of the ECO route (routing, DRC and
+LVS fail; the cause is not found: two-pass routes from the same databases
+keep their patches, so the loss comes late in a route that stays at 2
+violations for 36 passes), hold -5.3 ps at one scan input and one slew miss
+after the ECO's reroute, with no repair stage after it yet (a scratch stage
+that rerouted only the touched nets blew up and was dropped); the ECO stage
+routes the whole block again once a cell changes (about 50 minutes). On the
+slice: the spine foot's overflow (design-review finding 9, runs/slice-place-5),
+whose cause as read is the hold buffers on scan hops across clock-tree
+leaves, so the next step is to order the chains by leaf after the tree;
+then the slice's route, GDS and full sign-off. Also open: flat timing and
+the slice's scan shift, which need final layouts, and `make signoff` from a
+clean checkout. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
