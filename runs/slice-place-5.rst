@@ -86,11 +86,41 @@ Scripts over run A's and run B's clock-tree databases read:
 
 So the column overflows because the scan hops' hold buffers double the
 cells of the lane block at the spine's east edge. This is a reading of the
-databases, not yet tested by a run: the next step is to order each chain by
-clock-tree leaf after the tree is built (or to give the scan hops their
-hold margin by the chain order), and to judge the result at global route.
+databases; section 4 gives the probes that tested it.
 
-4 Not run
+4 Probes of the chain order and the hold margin
+===============================================
+
+Two scratch runs read run B's clock-tree database (6 threads each), took
+out every hold cell on a scan hop (10,855 cells; hold cells that also drive
+a functional pin stay), kept each chain's first and last flip-flop, grouped
+the other members by clock-tree leaf net (groups in the order of their
+first member, members in their old order), relinked the scan inputs
+(13,533), and ran the flow's hold repair again, then detailed placement and
+the flow's global route with run B's settings. Hops within one leaf net
+rose from 3,630 to 14,520 of 15,912.
+
+=====================  ===============  ================  =================
+Hold margin of repair  Cells the repair  After repair      Global route,
+                       added             (estimated)       30 iterations
+=====================  ===============  ================  =================
+15 ps (the settings)   7,332             setup -14.0 ps,   108 edges
+                                         hold +13.5 ps,    (127 tracks)
+                                         78% area
+6 ps                   623               setup -14.0 ps,   39 edges
+                                         hold +4.2 ps,     (43 tracks)
+                                         78% area
+=====================  ===============  ================  =================
+
+Both overflows stand in the same place as before (x = 240 to 260 um, y = 0
+to 50 um), smaller. So the chain order and the margin on the scan hops
+account for most of the spine foot's overflow, and neither probe clears it
+alone. Setup fell from -1.1 to -14.0 ps in both probes; its paths were not
+read. The probes are scratch scripts, not flow stages: the chain order by
+leaf is not yet in the flow, and a margin of 6 ps would need a reason
+against the flat-timing margin that the settings keep.
+
+5 Not run
 =========
 
 No detailed route, ECO, GDS or sign-off of the slice.

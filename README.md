@@ -34,8 +34,10 @@ its spine foot still overflows (run B of runs/slice-place-5) after the top's
 M5 straps were moved off the spine's edges, which cleared the earlier
 trial's 14 edges. Reading the databases puts the cause in about 11,000 hold
 buffers on scan hops between flip-flops of different clock-tree leaves,
-which double the cells of an ingress lane's block at the spine's east edge;
-no run has tested a fix yet. Every check that a final layout needs stands
+which double the cells of an ingress lane's block at the spine's east edge.
+Scratch probes that reorder the chains by leaf after the tree cut the
+overflow from 410 edges to 108, and to 39 with a hold margin of 6 ps in
+place of 15; neither is in the flow yet. Every check that a final layout needs stands
 open in [signoff/pending](signoff/pending). The figures below come from the
 runs named, which are recorded in [runs/](runs/README.rst), and from commit
 2f14ec9 or earlier.
@@ -90,8 +92,11 @@ that rerouted only the touched nets blew up and was dropped); the ECO stage
 routes the whole block again once a cell changes (about 50 minutes). On the
 slice: the spine foot's overflow (design-review finding 9, runs/slice-place-5),
 whose cause as read is the hold buffers on scan hops across clock-tree
-leaves, so the next step is to order the chains by leaf after the tree;
-then the slice's route, GDS and full sign-off. Also open: flat timing and
+leaves: the next step is a flow stage that orders the chains by leaf after
+the tree (probes: 410 edges down to 108, or 39 with a 6 ps hold margin),
+plus a fix for what is left at the spine's east edge, and a look at the
+setup loss of those probes (-14.0 ps); then the slice's route, GDS and full
+sign-off. Also open: flat timing and
 the slice's scan shift, which need final layouts, and `make signoff` from a
 clean checkout. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
