@@ -100,17 +100,12 @@ first member, members in their old order), relinked the scan inputs
 the flow's global route with run B's settings. Hops within one leaf net
 rose from 3,630 to 14,520 of 15,912.
 
-=====================  ===============  ================  =================
-Hold margin of repair  Cells the repair  After repair      Global route,
-                       added             (estimated)       30 iterations
-=====================  ===============  ================  =================
-15 ps (the settings)   7,332             setup -14.0 ps,   108 edges
-                                         hold +13.5 ps,    (127 tracks)
-                                         78% area
-6 ps                   623               setup -14.0 ps,   39 edges
-                                         hold +4.2 ps,     (43 tracks)
-                                         78% area
-=====================  ===============  ================  =================
+=====================  ======================  =======================================  ===========================
+Hold margin of repair  Cells the repair added  After repair (estimated)                 Global route, 30 iterations
+=====================  ======================  =======================================  ===========================
+15 ps (the settings)   7,332                   setup -14.0 ps, hold +13.5 ps, 78% area  108 edges (127 tracks)
+6 ps                   623                     setup -14.0 ps, hold +4.2 ps, 78% area   39 edges (43 tracks)
+=====================  ======================  =======================================  ===========================
 
 Both overflows stand in the same place as before (x = 240 to 260 um, y = 0
 to 50 um), smaller. So the chain order and the margin on the scan hops
