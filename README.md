@@ -159,9 +159,8 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 12 minutes (731 s)
-at commit a1b8b07. Later commits change documents, records, open items and
-the picture script, which CI does not run.
+`make ci` passed on a clean clone with an empty HOME in 11 minutes (686 s)
+at commit 251d04f.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
