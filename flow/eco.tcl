@@ -3,8 +3,27 @@
 # Timing repair on the routed database
 # ============================================================================
 
+# Round 1 repairs the main route. Round 2 runs only where the level's
+# settings allow a second round and round 1 left a miss after its route
+# (eco_route.tcl writes 5_4_eco.misses), and repairs the ECO's own layout.
 set corners {slow fast}
-read_db $::env(OUTPUT_DIR)/5_3_route.odb
+set output  $::env(OUTPUT_DIR)
+set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  file delete $output/5_4_eco.misses
+  read_db $output/5_3_route.odb
+} else {
+  source flow/settings/$::env(DESIGN).tcl
+  # Two rounds unless the level's settings say otherwise
+  if {![info exists eco_rounds]} {
+    set eco_rounds 2
+  }
+  if {$round > $eco_rounds || ![file exists $output/5_4_eco.misses]} {
+    puts "ECO round $round: not needed"
+    exit
+  }
+  read_db $output/5_4_eco.odb
+}
 source flow/platform.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -20,15 +39,13 @@ foreach {layer adjustment} $layer_adjustments {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-set output $::env(OUTPUT_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $output/5_4_eco_before.spef
+# From extract.tcl on 5_3_route.odb in round 1, and from the previous
+# round's route in round 2; either ran in a session that wrote no database
 foreach corner $corners {
   read_spef -corner $corner $output/5_4_eco_before.spef
 }
 
-puts "ECO before:"
+puts "ECO round $round, before:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -54,6 +71,59 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -m
   puts "ECO: hold repair stopped: $message"
 }
 
+# A slew miss on a long wire from a small buffer (place5349/A) stayed
+# through the repair of two ECO runs (runs/tile-route-3 and tile-route-4),
+# so each buffer that still drives a slew miss after repair_design is sized
+# up here, up to three steps.
+set larger {
+  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+}
+for {set step 0} {$step < 3} {incr step} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set sized 0
+  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      incr sized
+    } else {
+      puts "ECO: slew miss at $name, driven by [$inst getName] ($master), not sized"
+    }
+  }
+  puts "ECO: $sized buffers sized up for slew"
+  if {$sized == 0} break
+}
+
+# A scan input that is still under the hold margin after hold repair gets
+# a delay cell in front of it, on that input alone. (The scan input that
+# missed hold after the route in runs/tile-route-4 read +22.4 ps here
+# before the route, so this step did not catch it; the next round's hold
+# repair did.)
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set delayed 0
+foreach pin [get_pins -quiet */SI] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && $slack < $eco_hold_margin} {
+    insert_buffer -buffer_cell $hold_cell -net $net -load_pins [list $pin] \
+      -buffer_name eco_hold_si_$delayed -net_name eco_hold_si_net_$delayed
+    incr delayed
+  }
+}
+puts "ECO: $delayed delay cells in front of scan inputs"
+
 # Unchanged cells are locked while the new and resized ones are legalised,
 # so that few routed nets move.
 set locked {}
@@ -70,18 +140,78 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Rerouting only the touched nets left pins without access on this kit, so
-# once anything changes every signal wire is taken up and the whole block is
-# routed again from the updated guides.
+# Nets whose pins were added, resized or moved lose their wires and are
+# routed again; every other wire stays, with the router's patches, as the
+# main route left it.
 set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
 puts "ECO: $changed cells new, resized or moved"
+
+# A cell beside a changed one can lose the access point that its wires use,
+# and the router then stops with DRT-1231 on a pin whose net the repair did
+# not touch (a scan enable pin, twice, in runs/tile-route-4). So the signal
+# nets of every standard cell within a row and a micron of a changed cell
+# are taken up as well. Clock nets stay, unless the repair touched them.
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach  [expr {round(1.0 * $dbu)}]
+set rise   [expr {round(0.27 * $dbu)}]
+set bucket [expr {5 * $dbu}]
+set cells  [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      dict lappend cells $bx,$by $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  set box  [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $rise}]
+  set y1 [expr {[$box yMax] + $rise}]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $cells $bx,$by]} continue
+      foreach other [dict get $cells $bx,$by] {
+        set ob [$other getBBox]
+        if {[$ob xMax] < $x0 || [$ob xMin] > $x1 || [$ob yMax] < $y0 || [$ob yMin] > $y1} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set beside 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr beside
+    }
+  }
+}
+puts "ECO: [dict size $neighbours] cells beside the changed ones, $beside more nets"
 global_route -end_incremental -allow_congestion
 
 # A wide SRAM clock wire on the SRAM's own pin layer merges with the pin into
@@ -103,18 +233,25 @@ if {$rule ne "NULL"} {
   }
 }
 
-# The route runs in a session of its own (eco_route.tcl), as the main
-# route does. The ECO route of tile-route-3 left none of the router's patch
-# shapes in the database, routed in this session or in its own; what was
-# tested is in runs/tile-route-3, sections 6 and 7, and the cause is open.
-set reroute [expr {$changed > 0 || $narrowed > 0}]
-if {$reroute} {
+# The SRAM clock nets whose rule was narrowed are routed again as well.
+if {$narrowed > 0} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] eq $rule} {
+      dict set touched [$net getName] $net
     }
   }
 }
+
+# The route runs in a session of its own (eco_route.tcl), and only the
+# touched nets are taken up: a full reroute of the block took 51 minutes
+# and ended at 2 violations (runs/tile-route-3, sections 6 and 7).
+set reroute [expr {[dict size $touched] > 0}]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
 odb::dbBoolProperty_create $block eco_reroute $reroute
 file delete $output/5_4_eco_before.spef
 write_db $output/5_4_eco_grt.odb

@@ -5,6 +5,10 @@
 # ============================================================================
 
 set corners {slow fast}
+if {![file exists $::env(OUTPUT_DIR)/5_4_eco_grt.odb]} {
+  puts "ECO route: no repair in this round"
+  exit
+}
 read_db $::env(OUTPUT_DIR)/5_4_eco_grt.odb
 source flow/platform.tcl
 set ::clock_tree_built 1
@@ -18,12 +22,46 @@ if {$flag eq "NULL"} {
   error "eco_route: the ECO database carries no eco_reroute flag"
 }
 
+# The router can stop with DRT-1231 (a pin without an access point) on
+# nets that the repair did not touch. Their wires are then taken up as well
+# and the route runs again, at most three times.
 if {[$flag getValue]} {
-  detailed_route \
-    -output_drc  $output/5_4_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -verbose 1
+  set attempt 0
+  while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc  $output/5_4_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -or_seed 1 \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "eco_route: detailed route failed: $message"
+    }
+    set freed {}
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_route: DRT-1231 names $pin, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend freed [$net getName]
+    }
+    puts "ECO route: attempt $attempt stopped at DRT-1231; wires of [join $freed {, }] taken up"
+  }
 } else {
   close [open $output/5_4_eco_drc.rpt w]
 }
@@ -33,6 +71,11 @@ check_antennas -report_file $output/5_4_eco_antennas.rpt
 global_connect
 check_placement -verbose
 check_supplies
+
+# The database is written before extraction, which drops the router's patch
+# shapes from the wires it reads (see extract.tcl)
+file delete $output/5_4_eco_grt.odb
+write_db $output/5_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -55,5 +98,19 @@ report_tns -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-file delete $output/5_4_eco.spef $output/5_4_eco_grt.odb
-write_db $output/5_4_eco.odb
+# A miss left here calls for another round (eco.tcl), which reads this
+# extraction
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+file delete $output/5_4_eco.misses $output/5_4_eco_before.spef
+if {$setup < 0 || $hold < 0 || [string match *VIOLATED* $limits]} {
+  set handle [open $output/5_4_eco.misses w]
+  puts $handle [format "setup %.1f ps, hold %.1f ps, %d limit misses" [expr {$setup * 1e12}] \
+    [expr {$hold * 1e12}] [regexp -all VIOLATED $limits]]
+  close $handle
+  file rename $output/5_4_eco.spef $output/5_4_eco_before.spef
+  puts "ECO route: misses left, see 5_4_eco.misses"
+} else {
+  file delete $output/5_4_eco.spef
+}

@@ -233,3 +233,11 @@ stage was not kept.
 
 ``make check-scan-tile`` on this layout's ``6_final.odb``: the 6 chains
 (544 to 545 flip-flops) shift correctly (SCAN PASS).
+
+8 Later finding
+===============
+
+tile-route-4 (section 1) found the cause of the lost patches: extraction
+(``extract_parasitics``) rewrites the wires that it reads without their
+patch shapes, and the ECO stage extracted before it wrote its database.
+The 2 violations at which the ECO route stopped play no part.
