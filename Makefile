@@ -77,7 +77,9 @@ platform: $(LIBERTY)
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# $(call level,PREFIX,DESIGN,RTL,VIEWS,BLOCK_GDS)
+# $(call level,PREFIX,DESIGN,RTL,VIEWS,BLOCK_GDS,CHAIN_SCRIPT)
+# CHAIN_SCRIPT, where given, runs in the tree's stage after the tree, in a
+# session of its own, and rewrites 4_cts.odb.
 define level
 $(BUILD)/$(2)/1_synth.sig: $(3) flow/synth.tcl flow/settings/$(2).tcl $(LIBERTY) FORCE
 	$$(sign)
@@ -109,10 +111,11 @@ $(BUILD)/$(2)/3_place.sig: $(BUILD)/$(2)/3_scan.odb flow/place.tcl flow/settings
 $(BUILD)/$(2)/3_place.odb: $(BUILD)/$(2)/3_place.sig
 	$$(call run,$(2),3_place,$(OPENROAD) flow/place.tcl)
 
-$(BUILD)/$(2)/4_cts.sig: $(BUILD)/$(2)/3_place.odb flow/cts.tcl flow/clock_blocks.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/4_cts.sig: $(BUILD)/$(2)/3_place.odb flow/cts.tcl flow/clock_blocks.tcl $(6) flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/4_cts.odb: $(BUILD)/$(2)/4_cts.sig
 	$$(call run,$(2),4_cts,$(OPENROAD) flow/cts.tcl)
+	$(if $(6),$$(call run,$(2),4_chains,$(OPENROAD) $(6)))
 
 $(BUILD)/$(2)/4_ir.sig: $(BUILD)/$(2)/4_cts.odb flow/ir.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc signoff/$(2).toml FORCE
 	$$(sign)
@@ -198,7 +201,7 @@ TILE_VIEWS := $(BUILD)/sbuf_tile/views/sbuf_tile.lef \
               $(foreach corner,slow typical fast,$(BUILD)/sbuf_tile/views/sbuf_tile_$(corner).lib)
 
 $(eval $(call level,tile,sbuf_tile,$(TILE_RTL),))
-$(eval $(call level,slice,sbuf_slice,$(SLICE_RTL),$(TILE_VIEWS),$(BUILD)/sbuf_tile/6_final.gds))
+$(eval $(call level,slice,sbuf_slice,$(SLICE_RTL),$(TILE_VIEWS),$(BUILD)/sbuf_tile/6_final.gds,flow/scan_reorder.tcl))
 
 # Tile views for the slice from the routed tile, one corner a
 # session

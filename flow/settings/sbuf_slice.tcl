@@ -169,9 +169,21 @@ set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
-set hold_margin            15
+# Hold repair waits for the chains to be ordered by clock-tree leaf
+# (scan_reorder.tcl, in the tree's stage), so the tree's own step repairs
+# none. Its margin is the tile's. Scratch probes that reordered the chains
+# after a tree stage with its own hold repair (15 ps) added 7,332 more hold
+# cells at 15 ps and 623 at 6 ps, and global route overflowed by 108 and 39
+# edges (runs/slice-place-5); with all hold repair after the reorder at
+# 8 ps, the stage added 4,250 in all and global route had no overflow
+# (runs/slice-route-1). The ECO stage repairs hold again on extracted wires.
+set hold_margin            8
+set hold_passes            0
+set chain_hold_passes      2
 set eco_hold_margin        10
-set hold_passes            2
+# One ECO round at the slice, whose main route took 2.5 hours at 6 threads
+# (runs/slice-route-1)
+set eco_rounds             1
 set hold_cells             {HB*xp67_ASAP7_75t_L}
 set late_clock_macros      {}
 set clock_tree_options     {-no_insertion_delay}
