@@ -256,6 +256,36 @@ view are estimates.
      - 410 edges, 548 tracks (spine foot, run B)
      - not routed
      - 116,599 (79%)
+   * - tile-route-4
+     - sbuf_tile
+     - ae2f11e
+     - Two-round ECO (touched nets only), fill, GDS, views, full sign-off
+     - -1.1 (sign-off, SS, one input path)
+     - -1.1
+     - +7.8 ps (sign-off, FF)
+     - 0
+     - 0 (router); sign-off: 19 M5 spacing at the SRAM clock climbs, DRC and LVS pass
+     - 14,457 (55%)
+   * - tile-route-4, third ECO run (not kept)
+     - sbuf_tile
+     - ae2f11e plus a change not kept (climbs taken up, 3 ps setup margin)
+     - Two-round ECO
+     - +6.6 (extracted)
+     - 0
+     - +1.9 ps (extracted)
+     - 0
+     - 5,112 (router, round 2 stuck)
+     - 14,457 (55%)
+   * - slice-route-1
+     - sbuf_slice
+     - 5dbd7f5 (separate build, earlier tile views)
+     - Chains by clock leaf, global route, detailed route
+     - -62.1 (extracted, before any ECO)
+     - -4,262.4
+     - -24.8 ps (extracted, before any ECO), 4,250 hold cells
+     - 0
+     - 8 (router, M6 at tile pins)
+     - 115,413 (78%)
 
 Records:
 
@@ -271,3 +301,5 @@ Records:
 - `slice-place-4 <slice-place-4.rst>`_
 - `tile-route-3 <tile-route-3.rst>`_
 - `slice-place-5 <slice-place-5.rst>`_
+- `tile-route-4 <tile-route-4.rst>`_
+- `slice-route-1 <slice-route-1.rst>`_

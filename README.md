@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile after its ECO stage, with fill (tile-route-3, ECO rerun at 4de751f)](runs/images/sbuf_tile_eco.png)
+![Routed bank tile after its two-round ECO stage, with fill (tile-route-4, ae2f11e)](runs/images/sbuf_tile_eco.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -19,28 +19,33 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The tile's
-committed flow now runs through detailed route, ECO, fill, GDS and views,
-and its layout (runs/tile-route-3, ECO rerun at commit 4de751f) has had a
-full sign-off run: of its 34 checks 25 pass (among them equivalence,
-gate-level simulation, crossings, clocks, IR drop and power), 4 do not
-apply and 5 fail.
-Open there: hold -5.3 ps at one scan input and one slew miss, both left by
-the ECO's full reroute, and routing, DRC and LVS, which fail because the
-ECO route's database holds none of the router's patch shapes (15,055 M2
-minimum-area misses; the main route kept 47,821 patches, and the cause is
-not found). The slice is carried through global route on the tile's views:
-its spine foot still overflows (run B of runs/slice-place-5) after the top's
-M5 straps were moved off the spine's edges, which cleared the earlier
-trial's 14 edges. Reading the databases puts the cause in about 11,000 hold
-buffers on scan hops between flip-flops of different clock-tree leaves,
-which double the cells of an ingress lane's block at the spine's east edge.
-Scratch probes that reorder the chains by leaf after the tree cut the
-overflow from 410 edges to 108, and to 39 with a hold margin of 6 ps in
-place of 15; neither is in the flow yet. Every check that a final layout needs stands
-open in [signoff/pending](signoff/pending). The figures below come from the
-runs named, which are recorded in [runs/](runs/README.rst), and from commit
-2f14ec9 or earlier.
+The design is not signed off. The RTL is frozen (see below).
+
+The tile's committed flow runs through detailed route, a two-round ECO,
+fill, GDS and views. Its layout (runs/tile-route-4, section 5) has had a
+full sign-off run: 22 checks pass, among them DRC, LVS, equivalence,
+gate-level simulation, crossings, clocks, IR drop (0.44%) and power (61.6
+mW), and hold is met (+7.8 ps). Three checks stay open, each on a small
+miss: routing (19 M5 spacing misses between the SRAM clock climbs and
+nets that the incremental ECO route laid beside them), slack (setup -1.1
+ps at one input path, which the flow read at +1.3 ps) and electrical (one
+slew 0.01 ps over its limit). The earlier failures of routing, DRC and LVS
+came from extraction, which drops the router's patch shapes from the wires
+it reads: the ECO stage now extracts in a session that writes no database,
+and reroutes only the nets it touches.
+
+The slice's scan chains are now ordered by clock-tree leaf after the tree,
+which took its global route from 410 overflowing edges to none
+(runs/slice-route-1, in a separate build on the earlier tile views). That
+build's detailed route took 2.5 hours at 6 threads and ends at 8 M6
+spacing misses, where four tile pins stand beside the tile's own supply
+straps; routed, before any ECO, its setup is -62.1 ps (the matcher) and
+hold -24.8 ps. The slice on the final tile views is built in the main
+build through its global route; its route, ECO, GDS and sign-off have not
+run. Every check that a final slice layout needs stands open in
+[signoff/pending](signoff/pending). The figures below come from the runs
+named, which are recorded in [runs/](runs/README.rst), and from commit
+5dbd7f5 or earlier.
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -58,47 +63,47 @@ runs named, which are recorded in [runs/](runs/README.rst), and from commit
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
-| Tile setup / hold, sign-off, ECO layout        | met               | +0.4 ps (SS) / -5.3 ps (FF, one scan input) | sign-off, tile-route-3 (4de751f) |
-| Tile slew limit, sign-off, ECO layout          | none over         | 1 pin, 361.3 ps against 320        | sign-off, tile-route-3 (4de751f) |
-| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | fail: router patches missing from the database | sign-off, tile-route-3 (4de751f) |
-| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.6 mW                    | sign-off, tile-route-3 (4de751f) |
-| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.8 ps / 50.0 ps / 34.9 ps        | sign-off, tile-route-3 (4de751f) |
+| Tile setup / hold, sign-off, ECO layout        | met               | -1.1 ps (SS, one input path) / +7.8 ps (FF) | sign-off, tile-route-4 (ae2f11e) |
+| Tile slew limit, sign-off, ECO layout          | none over         | 1 pin, 320.01 ps against 320       | sign-off, tile-route-4 (ae2f11e) |
+| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | 19 M5 spacing misses / pass (57 of 285 windows) / pass | sign-off, tile-route-4 (ae2f11e) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.6 mW                    | sign-off, tile-route-4 (ae2f11e) |
+| Tile clock skew / slew / port skew (sign-off)  | see specification | 61.3 ps / 50.0 ps / 34.0 ps        | sign-off, tile-route-4 (ae2f11e) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
-| Slice setup after clock tree (estimated)       | met               | -1.1 ps, hold -10.1 ps, 15,886 hold buffers | slice-place-5 run B (2f14ec9) |
-| Slice global route overflow                    | none              | 410 edges (548 tracks), spine foot | slice-place-5 run B (2f14ec9) |
+| Slice setup after the tree and chain order (estimated) | met       | +0.2 ps, hold +5.7 ps, 4,250 hold cells | slice-route-1 (5dbd7f5, earlier tile views) |
+| Slice global route overflow                    | none              | 0                                  | slice-route-1 (5dbd7f5, earlier tile views) |
+| Slice detailed route                           | no violation      | 8 M6 spacing at tile pins; setup -62.1 ps, hold -24.8 ps before any ECO | slice-route-1 (5dbd7f5, earlier tile views) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
 | SLVT share                                     | at most 32%       | tile 1 cell, slice 0.0%            | tile-place, slice-place-3 |
-| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the tile's ECO layout (4de751f) |
+| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the tile's ECO layout (tile-route-4, ae2f11e) |
 | Slice static IR drop, flat timing, slice DRC and LVS | see specification | not run on a final layout   |                           |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
-sign-off configuration, the flow of both levels through global route, the
+sign-off configuration, the tile's flow through GDS and views and the
+slice's through detailed route, the
 tile's SRAM clocks with a repeater at each channel's top, fed by a foot
-buffer aimed on the global route, the
-slice's clock trees and grid, and the project's own checks (four-state
-reset simulation, scan shift, flat timing, and the SLVT, utilization,
-channel, skew and IR-sum metrics), each seen to fail on a bad input. The
-tile's mutant run now builds, since the slice's RTL no longer names the
-tile's internal scopes, and its 'tool:' item is closed.
+buffer aimed on the global route, the tile's ECO stage with its patches
+kept, the slice's clock trees, grid and scan chains ordered by clock-tree
+leaf, the spine foot's overflow (design-review finding 9), and the
+project's own checks (four-state reset simulation, scan shift, flat timing,
+and the SLVT, utilization, channel, skew and IR-sum metrics), each seen to
+fail on a bad input. The tile's DRC and LVS pass at sign-off.
 
-Open: on the tile, the lost patches of the ECO route (routing, DRC and
-LVS fail; the cause is not found: two-pass routes from the same databases
-keep their patches, so the loss comes late in a route that stays at 2
-violations for 36 passes), hold -5.3 ps at one scan input and one slew miss
-after the ECO's reroute, with no repair stage after it yet (a scratch stage
-that rerouted only the touched nets blew up and was dropped); the ECO stage
-routes the whole block again once a cell changes (about 50 minutes). On the
-slice: the spine foot's overflow (design-review finding 9, runs/slice-place-5),
-whose cause as read is the hold buffers on scan hops across clock-tree
-leaves: the next step is a flow stage that orders the chains by leaf after
-the tree (probes: 410 edges down to 108, or 39 with a 6 ps hold margin),
-plus a fix for what is left at the spine's east edge, and a look at the
-setup loss of those probes (-14.0 ps); then the slice's route, GDS and full
-sign-off. Also open: flat timing and
-the slice's scan shift, which need final layouts, and `make signoff` from a
-clean checkout. Two tile mutants survive: a write
+Open on the tile: the 19 M5 spacing misses beside the SRAM clock climbs
+(taking the climbs up in every ECO round made the second round's route
+stick at 5,112 violations, runs/tile-route-4 section 6), the input path at
+-1.1 ps, the slew miss of 0.01 ps, and two of its M6 pins beside its own
+supply straps, where the slice's route leaves 8 spacing misses
+(runs/slice-route-1); a pin fix needs the tile rebuilt. Open on
+the slice: its route, ECO, GDS and full sign-off on the final tile views;
+the routed setup of -62.1 ps in the matcher before any ECO; and the clock
+balance stage's nets, which carry their buffers' names (`clkdelayN`), so
+that 1,001 SPEF nodes are not read back (runs/slice-route-1). The slice's
+route took 2.5 hours at 6 threads, so with the ECO and sign-off a full
+slice pass takes most of a session. Also open: flat timing and the slice's
+scan shift, which need final layouts, and `make signoff` from a clean
+checkout. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
