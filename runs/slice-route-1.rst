@@ -99,3 +99,20 @@ found``: the clock balance stage names each new net after its buffer
 (``clkdelayN``), so the reader takes the net's inner nodes for pins of that
 instance, and those nets' parasitics are read incompletely. The slice's
 timing above carries that error; renaming the nets is open.
+
+5 The slice on the final tile views
+===================================
+
+In the main build (8 threads), on the views of the tile of tile-route-4,
+the slice was rebuilt with commit 0d9c5a4's flow through its SRAM-clock
+stage (``make slice-aim``); its route has not run.
+
+============================  ===============================================
+Chains                        12,358 scan inputs relinked; hops across
+                              clock-tree leaves 12,431 before, 1,404 after
+Hold repair after the order   3,928 cells; then setup +0.5 ps, hold +3.5 ps
+                              (placement parasitics)
+Global route                  no overflow, 456 s (34.8% of the capacity
+                              used)
+On the global route           setup -28.4 ps (TNS -432.4 ps), hold -10.6 ps
+============================  ===============================================

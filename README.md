@@ -40,12 +40,13 @@ which took its global route from 410 overflowing edges to none
 build's detailed route took 2.5 hours at 6 threads and ends at 8 M6
 spacing misses, where four tile pins stand beside the tile's own supply
 straps; routed, before any ECO, its setup is -62.1 ps (the matcher) and
-hold -24.8 ps. The slice on the final tile views is built in the main
-build through its global route; its route, ECO, GDS and sign-off have not
+hold -24.8 ps. On the final tile views the slice is built through its
+global route (no overflow; setup -28.4 ps and hold -10.6 ps there,
+runs/slice-route-1 section 5); its route, ECO, GDS and sign-off have not
 run. Every check that a final slice layout needs stands open in
 [signoff/pending](signoff/pending). The figures below come from the runs
 named, which are recorded in [runs/](runs/README.rst), and from commit
-5dbd7f5 or earlier.
+0d9c5a4 or earlier.
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -164,8 +165,8 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 11 minutes (686 s)
-at commit 251d04f.
+`make ci` passed on a clean clone with an empty HOME in 12 minutes (707 s)
+at commit 0d9c5a4; later commits change only records and the README.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
