@@ -10,7 +10,10 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
-OPENROAD    := openroad -exit -no_init -threads 8
+# Every OpenROAD stage runs at one thread count, so that a run repeats
+# exactly; the recorded runs used 8.
+THREADS     ?= 8
+OPENROAD    := openroad -exit -no_init -threads $(THREADS)
 BUILD       ?= build
 
 export FLOW_HOME

@@ -93,8 +93,11 @@ proc insert_chain {iterms count cell} {
     if {$index == $count - 1 && [llength $iterms] > 1} {
       set master $::clock_balance_leaf
     }
+    # Nets never share a buffer's name. Such a net is read back from SPEF
+    # as the buffer's pin (STA-1652), and Yosys refuses the netlist
+    # (runs/slice-route-2).
     insert_buffer -load_pins $pins -buffer_cell $master -location [centre $iterms] \
-      -buffer_name clkdelay -net_name clkdelay
+      -buffer_name clkdelay -net_name clkdelay_net
   }
   return $count
 }
@@ -172,7 +175,7 @@ proc drive_block_clocks {taken mean trunk_cell driver_cell delay_cell step} {
   foreach y [lsort -integer [dict keys $rows]] {
     set pins [dict get $rows $y]
     set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clktrunk_$count]
-    set trunk_net [odb::dbNet_create $block clktrunk_$count]
+    set trunk_net [odb::dbNet_create $block clktrunk_net_$count]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $feed
     [$trunk findITerm Y] connect $trunk_net
@@ -180,7 +183,7 @@ proc drive_block_clocks {taken mean trunk_cell driver_cell delay_cell step} {
     $trunk setPlacementStatus PLACED
 
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] clkblock_$count]
-    set driver_net [odb::dbNet_create $block clkblock_$count]
+    set driver_net [odb::dbNet_create $block clkblock_net_$count]
     $driver_net setSigType CLOCK
     [$driver findITerm A] connect $trunk_net
     [$driver findITerm Y] connect $driver_net

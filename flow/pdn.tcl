@@ -143,9 +143,12 @@ proc ordered_pins {groups} {
   return $names
 }
 
-# Supply straps on the pin layers as built, with clearance
+# Supply straps on the pin layers as built, with clearance: the spacing
+# that the layer's table asks beside a strap of that width, plus half a
+# pin. A plain 0.08 um from the strap to the pin's centre left 0.064 um
+# where 0.072 is asked, and the slice's router drew its wires to those pins
+# 8 spacing misses beside the straps (runs/slice-route-1).
 set strap_windows [dict create M4 {} M5 {} M6 {} M7 {}]
-set clearance 0.08
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -159,6 +162,10 @@ foreach net_name {VDD VSS} {
         set low [$box xMin]
         set high [$box xMax]
       }
+      set strap_width [expr {min([$box getDX], [$box getDY])}]
+      set strap_length [expr {max([$box getDX], [$box getDY])}]
+      set clearance [expr {[microns [$layer getSpacing $strap_width $strap_length]] +
+                           [microns [$layer getWidth]] / 2.0}]
       dict lappend strap_windows [$layer getName] \
         [expr {[microns $low] - $clearance}] [expr {[microns $high] + $clearance}]
     }

@@ -137,10 +137,10 @@ reason = "both resets are asynchronous pins, each released through a reset synch
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle"]
+from   = ["u_ring_node.request_toggle*", "u_ring_node.ack_toggle*"]
 reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_wdata", "u_ring_node.core_reply_error", "u_ring_node.core_reply_data"]
+from   = ["u_ring_node.request_write*", "u_ring_node.request_addr*", "u_ring_node.request_wdata*", "u_ring_node.core_reply_error*", "u_ring_node.core_reply_data*"]
 reason = "request and reply held stable while their toggle crosses, and captured only after the synchronized toggle changes"

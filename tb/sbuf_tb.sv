@@ -96,6 +96,15 @@ module sbuf_tb;
 
   always @(posedge clk) clk_cycles <= clk_cycles + 1;
 
+  // The banks' reset comes through plain registers that hold their
+  // power-up values for up to four cycles, so the design's assertions are
+  // armed only after eight cycles of the bench's reset.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   // ==========================================================================
   // Slice
   // ==========================================================================
