@@ -286,6 +286,26 @@ view are estimates.
      - 0
      - 8 (router, M6 at tile pins)
      - 115,413 (78%)
+   * - slice-route-2
+     - sbuf_slice
+     - ec67a21 (main build, tile views of tile-route-4)
+     - Detailed route; ECO stopped; sign-off on the routed layout (scratch)
+     - -57.1 (sign-off, nets renamed)
+     - -2,473
+     - -6.5 ps (sign-off, FF, nets renamed)
+     - 0
+     - 8 (M6 at tile pins); drc: M6.W.2 and M7.W.2 in the grid
+     - 115,342 (78%)
+   * - tile-route-5 (trial, stopped)
+     - sbuf_tile
+     - ec67a21 plus pins, names, repair on the global route, ECO margins
+     - Detailed route, stopped at pass 26
+     - +5.1 (global route, after its repair)
+     - 0
+     - +0.2 ps (global route)
+     - 0
+     - 879 at pass 26 (router)
+     - 14,472 (56%)
 
 Records:
 
@@ -303,3 +323,5 @@ Records:
 - `slice-place-5 <slice-place-5.rst>`_
 - `tile-route-4 <tile-route-4.rst>`_
 - `slice-route-1 <slice-route-1.rst>`_
+- `slice-route-2 <slice-route-2.rst>`_
+- `tile-route-5 <tile-route-5.rst>`_

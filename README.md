@@ -34,19 +34,36 @@ came from extraction, which drops the router's patch shapes from the wires
 it reads: the ECO stage now extracts in a session that writes no database,
 and reroutes only the nets it touches.
 
-The slice's scan chains are now ordered by clock-tree leaf after the tree,
-which took its global route from 410 overflowing edges to none
-(runs/slice-route-1, in a separate build on the earlier tile views). That
-build's detailed route took 2.5 hours at 6 threads and ends at 8 M6
-spacing misses, where four tile pins stand beside the tile's own supply
-straps; routed, before any ECO, its setup is -62.1 ps (the matcher) and
-hold -24.8 ps. On the final tile views the slice is built through its
-global route (no overflow; setup -28.4 ps and hold -10.6 ps there,
-runs/slice-route-1 section 5); its route, ECO, GDS and sign-off have not
-run. Every check that a final slice layout needs stands open in
+The slice has been routed on the final tile views (runs/slice-route-2,
+main build at commit ec67a21's flow). Its route took 2.5 hours at 8 threads
+and ends at 8 M6 spacing misses, where four tile pins stand 0.065 um from
+the tile's own straps. The ECO stage was stopped in its route after 48
+minutes, because it had taken up 19,425 nets and was on course to take as
+long as the route. The routed layout before any ECO was then taken through
+the final stage, GDS and a full sign-off run in a scratch build. LVS, the
+bench, coverage, mutants and 15 more checks pass there. The clock stage
+named nets like its buffers, which stopped Yosys on the final netlist and
+left 436 nets unannotated. With those nets renamed by a probe in the same
+scratch build, equivalence, gate-level simulation, crossings and power (288.4
+mW) pass too, and the slice's scan chains all shift. That layout misses
+setup by 57.1 ps (the matcher) and hold by 6.5 ps before any ECO, and its
+static IR drop is 7.75%, three times the limit. DRC flags the maximum width
+of M6 and M7 in the slice's grid.
+
+This commit fixes what those runs found in the flow and bench: nets named
+apart from their buffers, tile pins a table spacing from the straps, the
+bench's assertions armed after eight cycles of reset (they fired on
+power-up values), and crossing entries that also name the layout's
+registers. The flow at this commit has not built a layout since, so `make`
+rebuilds the tile from its grid stage. A trial of that rebuild
+(runs/tile-route-5) moved no pin by more than 48 nm, yet read -57.0 ps on
+its global route, and with a repair added there its detailed route did not
+converge, so that repair is not in the flow. Every open check stands in
 [signoff/pending](signoff/pending). The figures below come from the runs
 named, which are recorded in [runs/](runs/README.rst), and from commit
-0d9c5a4 or earlier.
+ec67a21 or earlier.
+
+![Slice routed on the final tile views, before any ECO, after fill (slice-route-2, ec67a21)](runs/images/sbuf_slice_route2.png)
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -73,38 +90,42 @@ named, which are recorded in [runs/](runs/README.rst), and from commit
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
 | Slice setup after the tree and chain order (estimated) | met       | +0.2 ps, hold +5.7 ps, 4,250 hold cells | slice-route-1 (5dbd7f5, earlier tile views) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-1 (5dbd7f5, earlier tile views) |
-| Slice detailed route                           | no violation      | 8 M6 spacing at tile pins; setup -62.1 ps, hold -24.8 ps before any ECO | slice-route-1 (5dbd7f5, earlier tile views) |
+| Slice detailed route                           | no violation      | 8 M6 spacing at tile pins          | slice-route-2 (ec67a21)   |
+| Slice setup / hold, sign-off, before any ECO   | met               | -57.1 ps (SS) / -6.5 ps (FF), nets renamed | sign-off, slice-route-2 (ec67a21, scratch) |
+| Slice LVS / DRC, sign-off, before any ECO      | pass              | pass / M6.W.2 and M7.W.2 (1,056 markers on 308 of 1,540 windows) | sign-off, slice-route-2 (ec67a21, scratch) |
+| Slice static IR drop / power, sign-off         | at most 2.5%      | 7.75% (VSS), 6.89% (VDD) / 288.4 mW | sign-off, slice-route-2 (ec67a21, scratch) |
+| Flat timing, func SS setup / FF hold           | met               | -57.1 ps / -8.4 ps                 | `make check-flat`, slice-route-2 (scratch) |
+| Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-2 (scratch) |
+| Sum of IR drops of both levels                 | at most 3%        | 8.19%                              | `make check-metrics`, slice-route-2 (scratch) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
 | SLVT share                                     | at most 32%       | tile 1 cell, slice 0.0%            | tile-place, slice-place-3 |
 | Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the tile's ECO layout (tile-route-4, ae2f11e) |
-| Slice static IR drop, flat timing, slice DRC and LVS | see specification | not run on a final layout   |                           |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
 sign-off configuration, the tile's flow through GDS and views and the
-slice's through detailed route, the
-tile's SRAM clocks with a repeater at each channel's top, fed by a foot
-buffer aimed on the global route, the tile's ECO stage with its patches
-kept, the slice's clock trees, grid and scan chains ordered by clock-tree
-leaf, the spine foot's overflow (design-review finding 9), and the
-project's own checks (four-state reset simulation, scan shift, flat timing,
-and the SLVT, utilization, channel, skew and IR-sum metrics), each seen to
-fail on a bad input. The tile's DRC and LVS pass at sign-off.
+slice's through detailed route, the tile's SRAM clocks with a repeater at
+each channel's top, fed by a foot buffer aimed on the global route, the
+tile's ECO stage with its patches kept, the slice's clock trees, grid and
+scan chains ordered by clock-tree leaf, the spine foot's overflow
+(design-review finding 9), and the project's own checks (four-state reset
+simulation, scan shift, flat timing, and the SLVT, utilization, channel,
+skew and IR-sum metrics), each seen to fail on a bad input and each now run
+on real layouts of both levels. The tile's DRC and LVS pass at sign-off,
+and the slice's LVS passes on its scratch layout.
 
 Open on the tile: the 19 M5 spacing misses beside the SRAM clock climbs
-(taking the climbs up in every ECO round made the second round's route
-stick at 5,112 violations, runs/tile-route-4 section 6), the input path at
--1.1 ps, the slew miss of 0.01 ps, and two of its M6 pins beside its own
-supply straps, where the slice's route leaves 8 spacing misses
-(runs/slice-route-1); a pin fix needs the tile rebuilt. Open on
-the slice: its route, ECO, GDS and full sign-off on the final tile views;
-the routed setup of -62.1 ps in the matcher before any ECO; and the clock
-balance stage's nets, which carry their buffers' names (`clkdelayN`), so
-that 1,001 SPEF nodes are not read back (runs/slice-route-1). The slice's
-route took 2.5 hours at 6 threads, so with the ECO and sign-off a full
-slice pass takes most of a session. Also open: flat timing and the slice's
-scan shift, which need final layouts, and `make signoff` from a clean
-checkout. Two tile mutants survive: a write
+(runs/tile-route-4 section 6), the input path at -1.1 ps, the slew miss of
+0.01 ps, and the rebuild with the new pin spacing, whose global route reads
+-57.0 ps (runs/tile-route-5). Open on the slice (runs/slice-route-2): a
+layout from the committed flow through its ECO; an ECO route that takes up
+far fewer nets (most of its 2,956 hold buffers answered misses that only
+the unannotated nets made); setup in the matcher (-57.1 ps), the scan
+output path (-39.1 ps) and hold (-6.5 ps) before any ECO; the static IR
+drop of 7.75% against 2.5%; the M6 and M7 maximum-width markers in its
+grid; and 6 clock pins at 80.2 ps of slew against 60. `make signoff` has
+not run from a clean checkout: at 8 threads the slice's route and ECO
+route alone pass a session. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
@@ -167,6 +188,9 @@ with their figures.
 
 `make ci` passed on a clean clone with an empty HOME in 12 minutes (707 s)
 at commit 0d9c5a4; later commits change only records and the README.
+
+Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
+A run repeats exactly only at the same count, and the recorded runs used 8.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
