@@ -393,49 +393,42 @@ to M7, where M7 crosses the tiles. The power grid is given in section 7.3.
 
 The slice is fed from the chip's flip-chip bumps through M9 and M8, which
 carry supply only. Each rail has its own bumps on a square array of 75.6 um,
-and the VSS array is offset from the VDD array by half a pitch in both
-directions, so that the four nearest neighbours of every bump belong to the
-other rail, 53.5 um away. One VDD column stands 18.9 um west of the spine's
-centre line (x = 196.236 um) and one VSS column 18.9 um east of it
-(x = 234.036 um), and a VDD row runs through the slice's centre
-(y = 173.34 um). This gives 25 VDD and 20 VSS bumps, every one at least
-8 um from the die's edge. Each bump's pad of 16 um lands on the one M9 strap
-of its own rail beneath it.
+and the VSS array is offset from the VDD array by half a pitch in y and by
+half a pitch plus 2.7 um in x, so that the four nearest neighbours of every
+bump belong to the other rail, 52 to 55 um away. VDD columns stand at
+x = 44.036 um and every 75.6 um from there, VSS columns at x = 84.536 um, and
+a VDD row runs through the slice's centre (y = 173.34 um). This gives 25 VDD
+and 20 VSS bumps, every one at least 8 um from the die's edge. Each bump's
+pad of 16 um lands on the three M9 straps of its own rail beneath it.
 
-The pitch follows from the current. The slice draws about 0.29 W at the
-typical corner (inputs toggling in half the cycles, each tile 56.3 mW with
-its SRAMs), so each VDD bump carries about 16 mA. A per-rail pitch of seven
-M9 pitches keeps the drop from a bump to the tiles' pins and the top's cells
-within the top's share of section 8.3, and an odd number of M9 pitches puts
-both rails' bumps on their own straps. Both rails need a column over the
-spine, because M8 does not cross the tiles, so the spine's straps are joined
-to the rest of the grid only through the south band. A spacing of 53.5 um
-between bumps suits a fine-pitch copper-pillar flip-chip.
-
-The straps are listed below. Each pitch is that of one rail, and the VDD and
-VSS straps of M8 and M9 are interleaved at half of it.
+The slice draws about 0.29 W at the typical corner (inputs toggling in half
+the cycles, each tile about 60 mW with its SRAMs), so each VDD bump carries
+about 16 mA. M8 and M9 are the thickest supply layers but have the sheet
+resistance of the layers below them, so they are laid as dense meshes over
+the whole slice: straps of 1.7 um, with VDD and VSS interleaved every 2.7 um
+and 1.0 um apart, the spacing that the rules ask between wide wires. Over
+the tiles, M8 reaches the tiles' M6 straps through M7 pairs, one every
+10.8 um, so that no via stack over a tile crosses a strap of the other rail.
+Each pair stands astride a tile's centre line, because the analysis of
+static drop ties each of a tile's M6 straps at its centre. The straps are
+listed below. Each pitch is that of one rail.
 
 =======  ==========  ========  ========  ========================================
 Layer    Direction   Width     Pitch     Use
 =======  ==========  ========  ========  ========================================
 M1, M2   horizontal  0.018 um  0.54 um   Rails of the top's rows
 M5       vertical    0.216 um  5.4 um    Top's rows, stops at the tiles' halo
-M8       horizontal  2.0 um    10.8 um   South band and spine, stacked vias
-                                         down to M5
-M9       vertical    2.0 um    10.8 um   Whole slice, bumps, stacked vias down
-                                         to M8 and to the tiles' M6 straps
+M7       vertical    0.544 um  10.8 um   Over the tiles only, down to their M6
+                                         straps, the rails 0.4 um apart
+M8       horizontal  1.7 um    5.4 um    Whole slice, down to M5 beside the
+                                         tiles and to M7 over them
+M9       vertical    1.7 um    5.4 um    Whole slice, bumps, down to M8
 =======  ==========  ========  ========  ========================================
 
-The spine carries the stations, the clock trunk and most of the top's clock
-tree, so it draws the top's highest current density. M8 and M9 are therefore
-at their widest (2.0 um, the limit of M8), and M5 at 0.216 um, since the
-spine's cells are fed along M5 between the M8 crossings. M8 is left out over
-the tiles, where a stack from M6 to M9 would cross an M8 strap of the other
-rail, since M6 and M8 run the same way. Over the tiles, M9 crosses the
-tiles' M6 straps every 5.4 um of height. Stacked vias from M5 to M8 use a cut
-pitch of 0.078 um, and those to M9 0.114 um, which keeps V6, V7 and V8 at
-the deck's spacing. Straps of one rail stand 3.4 um from those of the other
-on M8 and M9, above the 1.0 um that the rules ask between wide wires.
+Stacked vias from M5 to M8 use a cut pitch of 0.078 um and six rows of
+cuts, which holds their M6 and M7 pads under the rules' maximum width of
+0.64 um. The vias from M6 to M7 use a pitch of 0.34 um by 0.08 um, and those
+from M7 to M9 0.114 um, which keeps V6, V7 and V8 at the rules' spacing.
 
 7.4 Slice clock trees
 ---------------------

@@ -42,12 +42,17 @@ foreach {layer strap} $core_straps {
     {*}[dict get $strap options]
 }
 
+# A stack can be held to a number of cut rows, which bounds the height of
+# its pads on the layers between
 foreach {lower upper cut_pitch} $core_connects {
-  if {$cut_pitch eq {}} {
-    add_pdn_connect -grid core -layers [list $lower $upper]
-  } else {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  set options {}
+  if {$cut_pitch ne {}} {
+    lappend options -cut_pitch $cut_pitch
   }
+  if {[info exists connect_rows] && [dict exists $connect_rows "$lower $upper"]} {
+    lappend options -max_rows [dict get $connect_rows "$lower $upper"]
+  }
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
 }
 
 # ----------------------------------------------------------------------------
@@ -61,10 +66,25 @@ foreach {lower upper cut_pitch} $core_connects {
 # grid differs from the one with it only by those rows' rails, their vias
 # and the channel straps that now reach them.
 set macro_grid_halo [expr {$design eq "sbuf_tile" ? {0 0} : $macro_keepout}]
+
+# A level may also lay straps of its own over a macro, in the macro's grid
+set macro_grids {}
 foreach {cells lower upper cut_pitch} $macro_connects {
   set grid_name [lindex $cells 0]
-  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $cells \
-    -orient {R0 MY} -halo $macro_grid_halo
+  if {$grid_name ni $macro_grids} {
+    lappend macro_grids $grid_name
+    define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $cells \
+      -orient {R0 MY} -halo $macro_grid_halo
+    if {[info exists macro_straps] && [dict exists $macro_straps $grid_name]} {
+      foreach {layer strap} [dict get $macro_straps $grid_name] {
+        add_pdn_stripe -grid $grid_name -layer $layer \
+          -width   [dict get $strap width] \
+          -spacing [dict get $strap spacing] \
+          -pitch   [dict get $strap pitch] \
+          -offset  [dict get $strap offset]
+      }
+    }
+  }
   if {$cut_pitch eq {}} {
     add_pdn_connect -grid $grid_name -layers [list $lower $upper]
   } else {

@@ -307,6 +307,17 @@ view are estimates.
      - 879 at pass 26 (router)
      - 14,472 (56%)
 
+   * - slice-grid-1 (trial)
+     - sbuf_slice
+     - b08d335 plus the new grid (scratch, tile views of tile-route-4)
+     - Global route
+     - -29.0 (global route)
+     - -414
+     - -31.5 ps (global route)
+     - 0
+     - not routed
+     - 114,685 (77%)
+
 Records:
 
 - `tile-place-1 <tile-place-1.rst>`_
@@ -325,3 +336,4 @@ Records:
 - `slice-route-1 <slice-route-1.rst>`_
 - `slice-route-2 <slice-route-2.rst>`_
 - `tile-route-5 <tile-route-5.rst>`_
+- `slice-grid-1 <slice-grid-1.rst>`_

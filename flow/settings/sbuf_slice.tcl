@@ -76,11 +76,17 @@ set pin_track_step    2
 # ----------------------------------------------------------------------------
 
 # M5 serves the top's own rows and stops at the tiles. M8 and M9 carry VDD
-# and VSS evenly interleaved, with M9 placed so that each bump sits on a
-# strap of its own rail. M9 crosses everything and reaches down to the
-# tiles' M6 straps. M8 reaches down to the top's M5 straps and is left out
-# over the tiles, where its stacks would cross the tiles' parallel M6. Cut
-# pitches keep the stacked vias at the deck's spacing.
+# and VSS interleaved at 5.4 um over the whole slice, with M9 placed so that
+# each bump's pad covers three straps of its own rail. M8 reaches down to
+# the top's M5 straps, and over the tiles to M7 pairs that cross the tiles'
+# M6 straps, so no via stack over a tile crosses a strap of the other rail.
+# The M5 to M8 stacks keep six cut rows, which holds their M6 and M7 pads
+# under the deck's 0.64 um maximum width (M6.W.2, M7.W.2); with a stack
+# across the full 2.0 um of M8 they were 1.93 um tall. Cut pitches keep the
+# vias at the deck's spacing.
+# The analysis of static drop ties each of a tile's M6 straps at its centre,
+# so every M7 pair stands astride a tile's centre line (x = 90.072 um in the
+# tile), one pair every 10.8 um from there.
 # The M5 offset puts the spine's edges (x = 180.144 and 250.128 um) halfway
 # between two pairs: at offset 1.5 a pair with its M2-M5 via stacks at every
 # row stood on each edge, and the one at the east edge overflowed the south
@@ -90,8 +96,8 @@ set supply_pin_layers {M9}
 
 set core_straps {
   M5 {width 0.216 spacing 0.072 pitch 5.4  offset 4.200 options {}}
-  M8 {width 2.0   spacing 3.4   pitch 10.8 offset 4.000 options {}}
-  M9 {width 2.0   spacing 3.4   pitch 10.8 offset 6.236 options {-starts_with GROUND}}
+  M8 {width 1.7   spacing 1.0   pitch 5.4  offset 4.000 options {}}
+  M9 {width 1.7   spacing 1.0   pitch 5.4  offset 3.536 options {-starts_with GROUND}}
 }
 set core_connects {
   M1 M2 {}
@@ -99,8 +105,19 @@ set core_connects {
   M5 M8 0.078
   M8 M9 0.114
 }
+set connect_rows {
+  {M5 M8} 6
+}
 set macro_connects {
-  sbuf_tile M6 M9 0.114
+  sbuf_tile M6 M7 {0.34 0.08}
+  sbuf_tile M7 M8 0.114
+  sbuf_tile M8 M9 0.114
+}
+set macro_straps {
+  sbuf_tile {
+    M7 {width 0.544 spacing 0.4 pitch 10.8 offset 3.200}
+    M8 {width 1.7   spacing 1.0 pitch 5.4  offset 4.000}
+  }
 }
 
 # ----------------------------------------------------------------------------
