@@ -63,8 +63,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+# Small margins: sign-off read one input path 2.4 ps worse than this
+# session and one slew 0.02 ps worse (runs/tile-route-4, section 5).
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_last_gasp
 # Hold repair that reaches the resizer's buffer limit keeps what it inserted,
 # and the misses left stand in the reports.
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40} message]} {
@@ -102,6 +104,38 @@ for {set step 0} {$step < 3} {incr step} {
   }
   puts "ECO: $sized buffers sized up for slew"
   if {$sized == 0} break
+}
+
+# Sign-off judges clock slew at TT. Where a level sets a target for it at
+# SS, each clock buffer that drives a register's clock pin over the target
+# is sized up one step.
+if {[info exists eco_clock_slew]} {
+  set clock_larger {
+    BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  set slow_drivers [dict create]
+  foreach pin [get_pins -quiet */CLK] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL"} {
+      dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set sized 0
+  dict for {name inst} $slow_drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_larger $master]]
+      incr sized
+    } else {
+      puts "ECO: clock slew over $eco_clock_slew ps behind $name ($master), not sized"
+    }
+  }
+  puts "ECO: $sized clock buffers sized up for clock slew"
 }
 
 # A scan input that is still under the hold margin after hold repair gets
@@ -233,8 +267,12 @@ if {$rule ne "NULL"} {
   }
 }
 
-# The SRAM clock nets whose rule was narrowed are routed again as well.
-if {$narrowed > 0} {
+# The SRAM clock nets whose rule was narrowed are routed again as well, and
+# in round 1 whenever a cell changed: left in place, their wide wires got
+# new neighbours at a plain wire's spacing (19 M5 spacing misses in
+# runs/tile-route-4, section 5). Round 2 leaves them, since taking them up
+# there too stopped its route at 5,112 violations (the same, section 6).
+if {$narrowed > 0 || ($round == 1 && $changed > 0)} {
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq $rule} {
       dict set touched [$net getName] $net

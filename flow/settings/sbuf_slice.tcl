@@ -197,10 +197,17 @@ set clock_cluster_diameter 50
 set hold_margin            8
 set hold_passes            0
 set chain_hold_passes      2
-set eco_hold_margin        10
+# The ECO's hold margin is 5 ps: sign-off read the tile's hold within
+# 0.2 ps of the flow (runs/tile-route-4), and at 10 ps the slice's ECO
+# added 2,956 hold cells (runs/slice-route-2)
+set eco_hold_margin        5
 # One ECO round at the slice, whose main route took 2.5 hours at 6 threads
 # (runs/slice-route-1)
 set eco_rounds             1
+# Clock slew target at SS for the ECO. The six clock pins over sign-off's
+# 60 ps at TT in slice-route-2 read 75.4 to 92.4 ps at SS, and the next one
+# 73.9 ps.
+set eco_clock_slew         72
 set hold_cells             {HB*xp67_ASAP7_75t_L}
 set late_clock_macros      {}
 set clock_tree_options     {-no_insertion_delay}
