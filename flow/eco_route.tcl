@@ -33,7 +33,7 @@ if {[$flag getValue]} {
     set failed [catch {
       detailed_route \
         -output_drc  $output/5_4_eco_drc.rpt \
-        -droute_end_iter 64 \
+        -droute_end_iter 40 \
         -or_seed 1 \
         -verbose 1
     } message]

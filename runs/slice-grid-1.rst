@@ -89,5 +89,12 @@ M6 / M7 capacity (edges)       898,279 / 915,953   912,440 / 919,835
 Global route setup / hold      -28.4 / -10.6 ps    -29.0 / -31.5 ps
 =============================  ==================  ==================
 
-Not run yet: sign-off's DRC and IR on a layout built with this grid. The
-bumps' positions are this plan's own; the chip's bump map is not given.
+That build's aim stage database was then taken through fill and GDS with
+its signal nets unrouted, and ``signoff run --only drc,ir`` read it (28
+minutes, 6 cores). DRC passes on the 308 windows that the deck drew: no
+marker in a rule that stock blocks keep clean, so M6.W.2 and M7.W.2 are gone
+(158,171 markers lie in 16 rules that stock blocks break too). The drop
+analysis did not run there, since power needs routed nets.
+
+Not run yet: sign-off's IR on a routed layout with this grid. The bumps'
+positions are this plan's own; the chip's bump map is not given.
