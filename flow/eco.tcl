@@ -75,8 +75,9 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -m
 
 # A slew miss on a long wire from a small buffer (place5349/A) stayed
 # through the repair of two ECO runs (runs/tile-route-3 and tile-route-4),
-# so each buffer that still drives a slew miss after repair_design is sized
-# up here, up to three steps.
+# so each buffer or inverter that still drives a slew miss after
+# repair_design is sized up here, up to three steps. (An inverter, _37813_,
+# kept a miss in the slice's ECO on slice-route-2.)
 set larger {
   BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
   BUFx3_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
@@ -84,6 +85,12 @@ set larger {
   BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  INVx1_ASAP7_75t_L  INVx2_ASAP7_75t_L
+  INVx2_ASAP7_75t_L  INVx3_ASAP7_75t_L
+  INVx3_ASAP7_75t_L  INVx4_ASAP7_75t_L
+  INVx4_ASAP7_75t_L  INVx5_ASAP7_75t_L
+  INVx5_ASAP7_75t_L  INVx6_ASAP7_75t_L
+  INVx6_ASAP7_75t_L  INVx8_ASAP7_75t_L
 }
 for {set step 0} {$step < 3} {incr step} {
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -272,7 +279,7 @@ if {$rule ne "NULL"} {
 # new neighbours at a plain wire's spacing (19 M5 spacing misses in
 # runs/tile-route-4, section 5). Round 2 leaves them, since taking them up
 # there too stopped its route at 5,112 violations (the same, section 6).
-if {$narrowed > 0 || ($round == 1 && $changed > 0)} {
+if {$rule ne "NULL" && ($narrowed > 0 || ($round == 1 && $changed > 0))} {
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq $rule} {
       dict set touched [$net getName] $net
