@@ -288,24 +288,34 @@ if {$rule ne "NULL" && ($narrowed > 0 || ($round == 1 && $changed > 0))} {
 }
 
 # The signal nets of every marker that the last route left are taken up as
-# well, so that the ECO's route gets another try at them. The main route of
-# the tile's rebuild spent its passes from the 28th on one M4 spacing marker.
+# well, so that the ECO's route gets another try at them. A port's net there
+# also loses the tree's double spacing, which a pin on the next track can
+# never give: the main route of the tile's rebuild held one M4 spacing
+# marker between the clk pin's wire and the rd_addr[31] pin, one track
+# away, from its 28th pass on. Sign-off asks for no such rule.
 set route_report [expr {$round == 1 ? "$output/5_3_route_drc.rpt" : "$output/5_4_eco_drc.rpt"}]
 set marked 0
+set relaxed 0
 if {[file exists $route_report]} {
   set handle [open $route_report]
   foreach line [split [read $handle] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-      dict set touched [$net getName] $net
-      incr marked
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+      }
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr marked
+      }
     }
   }
   close $handle
 }
-puts "ECO: $marked more nets at the last route's markers"
+puts "ECO: $marked more nets at the last route's markers, $relaxed ports' nets on the default rule"
 
 # The route runs in a session of its own (eco_route.tcl), and only the
 # touched nets are taken up: a full reroute of the block took 51 minutes
