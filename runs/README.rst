@@ -307,6 +307,16 @@ view are estimates.
      - 879 at pass 26 (router)
      - 14,472 (56%)
 
+   * - tile-route-6
+     - sbuf_tile
+     - 01a579d to 63ce520 (main build)
+     - Two-round ECO, fill, GDS and views; no sign-off run
+     - +15.7 (flow, extracted)
+     - 0
+     - +5.1 ps (flow, FF)
+     - 0
+     - 5 (router, east edge)
+     - 14,508 (56%)
    * - slice-grid-1 (trial)
      - sbuf_slice
      - b08d335 plus the new grid (scratch, tile views of tile-route-4)
@@ -337,3 +347,4 @@ Records:
 - `slice-route-2 <slice-route-2.rst>`_
 - `tile-route-5 <tile-route-5.rst>`_
 - `slice-grid-1 <slice-grid-1.rst>`_
+- `tile-route-6 <tile-route-6.rst>`_

@@ -22,46 +22,50 @@ found in the plan and the test or run that covers each.
 The design is not signed off. The RTL is frozen (see below).
 
 The tile's committed flow runs through detailed route, a two-round ECO,
-fill, GDS and views. Its layout (runs/tile-route-4, section 5) has had a
-full sign-off run: 22 checks pass, among them DRC, LVS, equivalence,
-gate-level simulation, crossings, clocks, IR drop (0.44%) and power (61.6
-mW), and hold is met (+7.8 ps). Three checks stay open, each on a small
-miss: routing (19 M5 spacing misses between the SRAM clock climbs and
-nets that the incremental ECO route laid beside them), slack (setup -1.1
-ps at one input path, which the flow read at +1.3 ps) and electrical (one
-slew 0.01 ps over its limit). The earlier failures of routing, DRC and LVS
-came from extraction, which drops the router's patch shapes from the wires
-it reads: the ECO stage now extracts in a session that writes no database,
-and reroutes only the nets it touches.
+fill, GDS and views. It rebuilt the tile from its grid stage
+(runs/tile-route-6), since pins now keep a table spacing from the straps
+and the clock stage names its nets apart from its buffers. The rebuilt
+tile's global route read -57.0 ps, and its detailed route held one marker
+that no route can clear: the wire from the `clk` pin carries the tree's
+double spacing, and the next M4 track holds another pin. The route now
+stops after 40 passes (a first run hung in its 55th), and the ECO stage
+takes up the nets of every marker left and gives a port's net at a marker
+the default rule. In the rebuild that ECO cleared the marker in its first
+round, and after its second round the tile reads setup +15.7 ps and hold
++5.1 ps on extracted wires with no slew miss, but its last route left 5
+markers at the tile's east edge (one M3 spacing and four M2 end-of-line).
+Fill, GDS and views followed. That layout has had no sign-off run yet.
 
-The slice has been routed on the final tile views (runs/slice-route-2,
-main build at commit ec67a21's flow). Its route took 2.5 hours at 8 threads
-and ends at 8 M6 spacing misses, where four tile pins stand 0.065 um from
-the tile's own straps. The ECO stage was stopped in its route after 48
-minutes, because it had taken up 19,425 nets and was on course to take as
-long as the route. The routed layout before any ECO was then taken through
-the final stage, GDS and a full sign-off run in a scratch build. LVS, the
-bench, coverage, mutants and 15 more checks pass there. The clock stage
-named nets like its buffers, which stopped Yosys on the final netlist and
-left 436 nets unannotated. With those nets renamed by a probe in the same
-scratch build, equivalence, gate-level simulation, crossings and power (288.4
-mW) pass too, and the slice's scan chains all shift. That layout misses
-setup by 57.1 ps (the matcher) and hold by 6.5 ps before any ECO, and its
-static IR drop is 7.75%, three times the limit. DRC flags the maximum width
-of M6 and M7 in the slice's grid.
+The tile of record until then is tile-route-4 (section 5), whose full
+sign-off passed 22 checks, DRC and LVS among them. Three stayed open on
+small misses: 19 M5 spacing misses beside the SRAM clock climbs, setup
+-1.1 ps at one input path, and one slew 0.01 ps over its limit. The ECO now
+takes the climbs up in its first round and repairs with small margins.
 
-This commit fixes what those runs found in the flow and bench: nets named
-apart from their buffers, tile pins a table spacing from the straps, the
-bench's assertions armed after eight cycles of reset (they fired on
-power-up values), and crossing entries that also name the layout's
-registers. The flow at this commit has not built a layout since, so `make`
-rebuilds the tile from its grid stage. A trial of that rebuild
-(runs/tile-route-5) moved no pin by more than 48 nm, yet read -57.0 ps on
-its global route, and with a repair added there its detailed route did not
-converge, so that repair is not in the flow. Every open check stands in
-[signoff/pending](signoff/pending). The figures below come from the runs
-named, which are recorded in [runs/](runs/README.rst), and from commit
-ec67a21 or earlier.
+The slice has been routed on tile-route-4's views (runs/slice-route-2),
+and that layout, before any ECO, had a full sign-off run in a scratch
+build. Its static IR drop was 7.75% against 2.5%, and DRC flagged the
+maximum width of M6 and M7. Both came from the grid (runs/slice-grid-1).
+M8 and M9 have the sheet resistance of the layers below them in sign-off,
+and M8 stopped at the tiles, so the current crossed each tile through the
+tiles' own M6 straps. The stacks from M5 to M8 drew M6 pads 1.93 um tall,
+against 0.64 um allowed. The slice's grid is now a mesh of M8 and M9 at
+1.7 um with the rails 2.7 um apart, reaching the tiles' M6 through M7 pairs
+under M8, with six cut rows in each stack. Sign-off's drop analysis, run
+again by hand on slice-route-2's database with that grid, reads 1.80% (VSS)
+and 1.60% (VDD). `signoff --only drc` finds no judged marker on a scratch
+slice with the new grid, and that slice's global route has no overflow.
+
+The slice's ECO as committed takes up far fewer nets: a probe on
+slice-route-2's routed database (nets renamed) changed 241 cells, took up
+3,790 nets (19,425 before) and took setup from -57.1 to -7.4 ps and hold
+from -6.5 to +5.0 ps on the parasitics from before it. The ECO also sizes
+up the clock buffers behind clock pins that are slow at SS, for the six
+pins over 60 ps at TT. No slice layout has yet been built by the committed
+flow on the rebuilt tile's views: that is the next run. Every open check
+stands in [signoff/pending](signoff/pending). The figures below come from
+the runs named, which are recorded in [runs/](runs/README.rst), and from
+commit 63ce520 or earlier.
 
 ![Slice routed on the final tile views, before any ECO, after fill (slice-route-2, ec67a21)](runs/images/sbuf_slice_route2.png)
 
@@ -87,6 +91,8 @@ ec67a21 or earlier.
 | Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.6 mW                    | sign-off, tile-route-4 (ae2f11e) |
 | Tile clock skew / slew / port skew (sign-off)  | see specification | 61.3 ps / 50.0 ps / 34.0 ps        | sign-off, tile-route-4 (ae2f11e) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
+| Tile rebuild: global route / detailed route    | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-6 (01a579d) |
+| Tile rebuild after the ECO (flow, extracted)   | met, no violation | setup +15.7 ps, hold +5.1 ps, no slew miss / 5 router markers | tile-route-6 (63ce520) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
 | Slice setup after the tree and chain order (estimated) | met       | +0.2 ps, hold +5.7 ps, 4,250 hold cells | slice-route-1 (5dbd7f5, earlier tile views) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-1 (5dbd7f5, earlier tile views) |
@@ -94,6 +100,9 @@ ec67a21 or earlier.
 | Slice setup / hold, sign-off, before any ECO   | met               | -57.1 ps (SS) / -6.5 ps (FF), nets renamed | sign-off, slice-route-2 (ec67a21, scratch) |
 | Slice LVS / DRC, sign-off, before any ECO      | pass              | pass / M6.W.2 and M7.W.2 (1,056 markers on 308 of 1,540 windows) | sign-off, slice-route-2 (ec67a21, scratch) |
 | Slice static IR drop / power, sign-off         | at most 2.5%      | 7.75% (VSS), 6.89% (VDD) / 288.4 mW | sign-off, slice-route-2 (ec67a21, scratch) |
+| Slice static IR drop, new grid                 | at most 2.5%      | 1.80% (VSS), 1.60% (VDD), sign-off's analysis run by hand on slice-route-2's database | slice-grid-1 (d1f1bbc) |
+| Slice DRC, new grid, signal nets unrouted      | pass              | no judged marker (308 of 1,540 windows) | `signoff --only drc`, slice-grid-1 (01a579d, scratch) |
+| Slice ECO probe on slice-route-2 (nets renamed) | few nets taken up | 241 cells changed, 3,790 nets; setup -7.4 ps, hold +5.0 ps before its route | slice ECO probe (9d87975, scratch) |
 | Flat timing, func SS setup / FF hold           | met               | -57.1 ps / -8.4 ps                 | `make check-flat`, slice-route-2 (scratch) |
 | Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-2 (scratch) |
 | Sum of IR drops of both levels                 | at most 3%        | 8.19%                              | `make check-metrics`, slice-route-2 (scratch) |
@@ -114,18 +123,18 @@ skew and IR-sum metrics), each seen to fail on a bad input and each now run
 on real layouts of both levels. The tile's DRC and LVS pass at sign-off,
 and the slice's LVS passes on its scratch layout.
 
-Open on the tile: the 19 M5 spacing misses beside the SRAM clock climbs
-(runs/tile-route-4 section 6), the input path at -1.1 ps, the slew miss of
-0.01 ps, and the rebuild with the new pin spacing, whose global route reads
--57.0 ps (runs/tile-route-5). Open on the slice (runs/slice-route-2): a
-layout from the committed flow through its ECO; an ECO route that takes up
-far fewer nets (most of its 2,956 hold buffers answered misses that only
-the unannotated nets made); setup in the matcher (-57.1 ps), the scan
-output path (-39.1 ps) and hold (-6.5 ps) before any ECO; the static IR
-drop of 7.75% against 2.5%; the M6 and M7 maximum-width markers in its
-grid; and 6 clock pins at 80.2 ps of slew against 60. `make signoff` has
-not run from a clean checkout: at 8 threads the slice's route and ECO
-route alone pass a session. Two tile mutants survive: a write
+Open on the tile: the 5 markers that the rebuilt tile's ECO route left
+beside its east-edge pins (runs/tile-route-6), and a sign-off run of that
+layout, which then takes over from tile-route-4's. Open on the slice: a layout
+from the committed flow on the rebuilt tile's views, through its ECO, and
+its sign-off, which must show the new grid's drop and DRC on a routed
+layout; setup in the matcher (-57.1 ps before any ECO on slice-route-2,
+-7.4 ps after the probe's repair), the scan output path (-39.1 ps) and the
+6 clock pins at 80.2 ps of slew against 60 on slice-route-2. The flow's
+own drop stage (`make slice-ir`) reads the grid with the platform's
+resistances and read 2.3% on the old grid where sign-off read 7.75%, so it
+does not predict sign-off. `make signoff` has not run from a clean
+checkout: at 8 threads the slice's route alone takes 2.5 hours. Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
