@@ -25,6 +25,22 @@ if {$round == 1} {
   read_db $output/5_4_eco.odb
 }
 source flow/platform.tcl
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# From extract.tcl on 5_3_route.odb in round 1, and from the previous
+# round's route in round 2; either ran in a session that wrote no database.
+# They are read before the constraints, so that the port budgets count from
+# the routed tree's mean arrival, as sign-off counts them: read the other way
+# round, the tile's reference register sat 16.7 ps earlier at SS than
+# sign-off's, and an input path that read +15.7 ps here failed sign-off by
+# 1.1 ps (runs/tile-route-6, section 6).
+foreach corner $corners {
+  read_spef -corner $corner $output/5_4_eco_before.spef
+}
+
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -35,15 +51,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
-# From extract.tcl on 5_3_route.odb in round 1, and from the previous
-# round's route in round 2; either ran in a session that wrote no database
-foreach corner $corners {
-  read_spef -corner $corner $output/5_4_eco_before.spef
-}
 
 puts "ECO round $round, before:"
 report_worst_slack -max -digits 1

@@ -87,6 +87,8 @@ write_spef $output/5_4_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $output/5_4_eco.spef
 }
+# Port budgets count from the extracted tree's mean arrival, as at sign-off
+read_constraints $sdc_func
 puts "ECO after:"
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow \
   -fields {slew cap fanout} > $output/5_4_eco.timing

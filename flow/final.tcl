@@ -47,6 +47,8 @@ write_spef $output/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $output/6_final.spef
 }
+# Port budgets count from the extracted tree's mean arrival, as at sign-off
+read_constraints $sdc_func
 
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow \
   -fields {slew cap fanout} > $output/6_final.timing
