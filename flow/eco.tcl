@@ -36,7 +36,7 @@ source flow/platform.tcl
 # the routed tree's mean arrival, as sign-off counts them: read the other way
 # round, the tile's reference register sat 16.7 ps earlier at SS than
 # sign-off's, and an input path that read +15.7 ps here failed sign-off by
-# 1.1 ps (runs/tile-route-6, section 6).
+# 1.1 ps (runs/tile-route-6, section 5).
 foreach corner $corners {
   read_spef -corner $corner $output/5_4_eco_before.spef
 }

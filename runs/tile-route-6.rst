@@ -100,9 +100,62 @@ it, and no third round runs.
 
    The rebuilt tile after its ECO stage, with fill (tile-route-6, 63ce520)
 
-5 Not run
+5 Sign-off
+==========
+
+``signoff run signoff/sbuf_tile.toml -j 3 --record`` (signoff 1.6d) on this
+layout, from a checkout at ef5ab4d, 1,278 s. The figures went to
+runs/signoff.csv.
+
+==============================  =============================================
+Verdict                         FAIL: 24 checks pass; electrical fails, and
+                                routing and slack are open
+Passing                         lock, placement, size, grid, structure,
+                                design, lvs, rtl, equiv, crossings,
+                                parasitics, corners, power, ir, macros,
+                                coverage, bench, exceptions, clocks,
+                                constrained, sdc, gatesim, drc, mutants
+Not applicable                  frozen, antenna, rebuilt, levels, goals,
+                                faults, record
+electrical                      fails only because its pending row no
+                                longer matches a miss: no slew,
+                                capacitance or fanout miss (the row is
+                                removed)
+slack                           setup -1.07 ps at SS in func,
+                                ``wr_valid[0]`` to
+                                ``u_input_data_gate.u_icg/ENA``, 1 of 7,648
+                                endpoints; hold +7.0 ps
+routing                         8 markers: the route's 5 (one M3 spacing
+                                at ``rdata_data[666]``, four M2
+                                end-of-line at ``wr_data_q[213]_reg``), and
+                                3 M5 spacing markers between
+                                ``sram_climb_0`` and ``net6541`` and
+                                ``net7092`` (x = 141.06 um, y = 88.0 and
+                                110.1 um), which the router did not report
+Figures                         61.87 mW, 535,326 um of wire, cell area
+                                3,231.7 um2
+==============================  =============================================
+
+The flow read the slack path at +15.7 ps and sign-off at -1.07 ps. The
+data path is the same to 0.1 ps; the difference is the input delay's
+reference register, which the constraints take at the clock tree's mean
+arrival. The flow's ECO and final sessions read the constraints before the
+extracted parasitics, so the mean came from unextracted clock wires and
+the reference register arrived at 284.3 ps; sign-off reads the parasitics
+first and takes one arriving at 301.0 ps. The capturing clock gate sits
+near the tree's root (117.9 ps), so the 16.7 ps came straight off the
+slack.
+
+The ECO and final sessions now read the parasitics first and the
+constraints after them (e8ed116). A probe session that read this layout's
+6_final.odb and 6_final.spef in that order gave -1.0 ps on the same path,
+with the same reference register. The tile's ECO has not been run again
+with that order, so the miss stands on this layout.
+
+6 Not run
 =========
 
-Fill, GDS and the views followed under the same ``make`` call. This
-layout has had no sign-off run yet, so its routing, DRC and timing stand
-unjudged by sign-off, and the slice has not been built on its views.
+The tile's ECO and final stages with e8ed116's order; a stage that takes
+up the nets at markers left by the ECO's last route; and the M5 spacing
+beside the climbs, which the router does not report, so the ECO does not
+take those nets up.
