@@ -148,6 +148,8 @@ $(BUILD)/$(2)/5_4_eco.odb: $(BUILD)/$(2)/5_4_eco.sig
 	$$(call run,$(2),5_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
 	$$(call run,$(2),5_4_eco_2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	$$(call run,$(2),5_4_eco_route_2,$(OPENROAD) flow/eco_route.tcl)
+	$$(call run,$(2),5_4_eco_3,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
+	$$(call run,$(2),5_4_eco_route_3,$(OPENROAD) flow/eco_route.tcl)
 	@rm -f $(BUILD)/$(2)/5_4_eco_before.spef
 
 $(BUILD)/$(2)/6_final.sig: $(BUILD)/$(2)/5_4_eco.odb flow/final.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE

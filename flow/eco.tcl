@@ -3,9 +3,10 @@
 # Timing repair on the routed database
 # ============================================================================
 
-# Round 1 repairs the main route. Round 2 runs only where the level's
-# settings allow a second round and round 1 left a miss after its route
-# (eco_route.tcl writes 5_4_eco.misses), and repairs the ECO's own layout.
+# Round 1 repairs the main route. Each later round runs only where the
+# level's settings allow it and the round before left a timing or limit miss
+# or a router marker after its route (eco_route.tcl writes 5_4_eco.misses),
+# and repairs the ECO's own layout.
 set corners {slow fast}
 set output  $::env(OUTPUT_DIR)
 set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -14,9 +15,11 @@ if {$round == 1} {
   read_db $output/5_3_route.odb
 } else {
   source flow/settings/$::env(DESIGN).tcl
-  # Two rounds unless the level's settings say otherwise
+  # Three rounds unless the level's settings say otherwise: the tile's
+  # rebuild left 5 markers after its second round, whose nets only a later
+  # round takes up (runs/tile-route-6, section 4)
   if {![info exists eco_rounds]} {
-    set eco_rounds 2
+    set eco_rounds 3
   }
   if {$round > $eco_rounds || ![file exists $output/5_4_eco.misses]} {
     puts "ECO round $round: not needed"

@@ -100,16 +100,19 @@ report_tns -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# A miss left here calls for another round (eco.tcl), which reads this
-# extraction
+# A miss or a router marker left here calls for another round (eco.tcl),
+# which reads this extraction and takes up the nets at the markers
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
+set handle [open $output/5_4_eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
 file delete $output/5_4_eco.misses $output/5_4_eco_before.spef
-if {$setup < 0 || $hold < 0 || [string match *VIOLATED* $limits]} {
+if {$setup < 0 || $hold < 0 || [string match *VIOLATED* $limits] || $markers > 0} {
   set handle [open $output/5_4_eco.misses w]
-  puts $handle [format "setup %.1f ps, hold %.1f ps, %d limit misses" [expr {$setup * 1e12}] \
-    [expr {$hold * 1e12}] [regexp -all VIOLATED $limits]]
+  puts $handle [format "setup %.1f ps, hold %.1f ps, %d limit misses, %d router markers" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [regexp -all VIOLATED $limits] $markers]
   close $handle
   file rename $output/5_4_eco.spef $output/5_4_eco_before.spef
   puts "ECO route: misses left, see 5_4_eco.misses"

@@ -155,7 +155,8 @@ with that order, so the miss stands on this layout.
 6 Not run
 =========
 
-The tile's ECO and final stages with e8ed116's order; a stage that takes
-up the nets at markers left by the ECO's last route; and the M5 spacing
-beside the climbs, which the router does not report, so the ECO does not
-take those nets up.
+The tile's ECO and final stages with e8ed116's order, and with the third
+ECO round that now follows a route which leaves markers (eco_route.tcl
+counts them into 5_4_eco.misses, and the tile runs up to three rounds).
+Also not treated: the M5 spacing beside the climbs, which the router does
+not report, so the ECO does not take those nets up.
