@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile after its two-round ECO stage, with fill (tile-route-4, ae2f11e)](runs/images/sbuf_tile_eco.png)
+![Routed bank tile after its two-round ECO stage, with fill (tile-route-6, 63ce520)](runs/images/sbuf_tile_route6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -21,26 +21,22 @@ found in the plan and the test or run that covers each.
 
 The design is not signed off. The RTL is frozen (see below).
 
-The tile's committed flow runs through detailed route, a two-round ECO,
-fill, GDS and views. It rebuilt the tile from its grid stage
-(runs/tile-route-6), since pins now keep a table spacing from the straps
-and the clock stage names its nets apart from its buffers. The rebuilt
-tile's global route read -57.0 ps, and its detailed route held one marker
-that no route can clear: the wire from the `clk` pin carries the tree's
-double spacing, and the next M4 track holds another pin. The route now
-stops after 40 passes (a first run hung in its 55th), and the ECO stage
-takes up the nets of every marker left and gives a port's net at a marker
-the default rule. In the rebuild that ECO cleared the marker in its first
-round, and after its second round the tile reads setup +15.7 ps and hold
-+5.1 ps on extracted wires with no slew miss, but its last route left 5
-markers at the tile's east edge (one M3 spacing and four M2 end-of-line).
-Fill, GDS and views followed. That layout has had no sign-off run yet.
-
-The tile of record until then is tile-route-4 (section 5), whose full
-sign-off passed 22 checks, DRC and LVS among them. Three stayed open on
-small misses: 19 M5 spacing misses beside the SRAM clock climbs, setup
--1.1 ps at one input path, and one slew 0.01 ps over its limit. The ECO now
-takes the climbs up in its first round and repairs with small margins.
+The tile's committed flow runs through detailed route, an ECO of up to
+three rounds, fill, GDS and views. It rebuilt the tile from its grid stage
+(runs/tile-route-6); after the second ECO round the flow read setup
++15.7 ps and hold +5.1 ps on extracted wires, and the route left 5 markers
+at the tile's east edge. That layout is now the tile of record. Its full
+sign-off passed 24 checks, DRC, LVS, IR drop (0.44%), gate-level simulation
+and mutants among them, with no slew miss and hold +7.0 ps. Two stay open:
+setup -1.07 ps at one input path (`wr_valid[0]` to the input-data clock
+gate) and 8 routing markers (the route's 5, and 3 M5 spacing misses beside
+an SRAM clock climb that the router does not report). The flow read that
+input path at +15.7 ps because its ECO and final sessions read the
+constraints before the extracted parasitics, so the input delay's reference
+register arrived 16.7 ps early; they now read the parasitics first and
+see the miss (-1.0 ps). A route that leaves markers now calls for another
+ECO round, and the tile runs up to three. Neither change has been run on
+the tile yet: `make` reruns the tile's ECO stage next.
 
 The slice has been routed on tile-route-4's views (runs/slice-route-2),
 and that layout, before any ECO, had a full sign-off run in a scratch
@@ -85,11 +81,11 @@ commit 63ce520 or earlier.
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
-| Tile setup / hold, sign-off, ECO layout        | met               | -1.1 ps (SS, one input path) / +7.8 ps (FF) | sign-off, tile-route-4 (ae2f11e) |
-| Tile slew limit, sign-off, ECO layout          | none over         | 1 pin, 320.01 ps against 320       | sign-off, tile-route-4 (ae2f11e) |
-| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | 19 M5 spacing misses / pass (57 of 285 windows) / pass | sign-off, tile-route-4 (ae2f11e) |
-| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.6 mW                    | sign-off, tile-route-4 (ae2f11e) |
-| Tile clock skew / slew / port skew (sign-off)  | see specification | 61.3 ps / 50.0 ps / 34.0 ps        | sign-off, tile-route-4 (ae2f11e) |
+| Tile setup / hold, sign-off, ECO layout        | met               | -1.07 ps (SS, one input path) / +7.0 ps (FF) | sign-off, tile-route-6 (63ce520) |
+| Tile slew limit, sign-off, ECO layout          | none over         | none over, worst 311.9 ps          | sign-off, tile-route-6 (63ce520) |
+| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | 8 markers (M2 end-of-line, M3 and M5 spacing) / pass (57 of 285 windows) / pass | sign-off, tile-route-6 (63ce520) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.9 mW                    | sign-off, tile-route-6 (63ce520) |
+| Tile clock skew / slew / port skew (sign-off)  | see specification | 68.7 ps / 53.4 ps / 35.5 ps        | sign-off, tile-route-6 (63ce520) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
 | Tile rebuild: global route / detailed route    | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-6 (01a579d) |
 | Tile rebuild after the ECO (flow, extracted)   | met, no violation | setup +15.7 ps, hold +5.1 ps, no slew miss / 5 router markers | tile-route-6 (63ce520) |
