@@ -159,4 +159,11 @@ The tile's ECO and final stages with e8ed116's order, and with the third
 ECO round that now follows a route which leaves markers (eco_route.tcl
 counts them into 5_4_eco.misses, and the tile runs up to three rounds).
 Also not treated: the M5 spacing beside the climbs, which the router does
-not report, so the ECO does not take those nets up.
+not report, so the ECO does not take those nets up. Sign-off's routing
+check (its markers in tile13-1.rpt, read after the run) puts ``net6541``'s
+M5 wire 24 nm from ``sram_climb_0``'s 120 nm wire over a 5.06 um run, and
+``net7092``'s over 1.33 um; the climb's rule asks 72 nm and sign-off
+holds the pair to the LEF's spacing for that width. The ECO's later rounds
+leave the climbs in place and route new neighbours beside them, and those
+neighbours were not kept clear of the wide wire. Which round routed these
+two nets was not traced.
