@@ -13,6 +13,13 @@ SS with 5% OCV and 33 ps of uncertainty. Before the clock tree the clocks are
 ideal and hold is not judged. Figures that rest on the SRAM's typical-only
 view are estimates.
 
+Thread counts: every OpenROAD stage of the flow sources flow/platform.tcl,
+which set 8 threads after the command line's ``-threads`` had set its own
+count, until the fault was found in slice-route-3 (whose route logged 12
+threads, then 8). So every flow stage in these records ran at 8 threads; a
+record that names another count for a flow stage gives what the command
+line asked, not what ran.
+
 .. list-table::
    :header-rows: 1
 
