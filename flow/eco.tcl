@@ -87,7 +87,9 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -m
 # through the repair of two ECO runs (runs/tile-route-3 and tile-route-4),
 # so each buffer or inverter that still drives a slew miss after
 # repair_design is sized up here, up to three steps. (An inverter, _37813_,
-# kept a miss in the slice's ECO on slice-route-2.)
+# kept a miss in the slice's ECO on slice-route-2, and the tile's rdata_data
+# scan flip-flops, SDFHx1, drove long wires to their ports over the limit
+# in every ECO round of tile-route-6.)
 set larger {
   BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
   BUFx3_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
@@ -101,6 +103,9 @@ set larger {
   INVx4_ASAP7_75t_L  INVx5_ASAP7_75t_L
   INVx5_ASAP7_75t_L  INVx6_ASAP7_75t_L
   INVx6_ASAP7_75t_L  INVx8_ASAP7_75t_L
+  SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
 }
 for {set step 0} {$step < 3} {incr step} {
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -119,7 +124,7 @@ for {set step 0} {$step < 3} {incr step} {
       puts "ECO: slew miss at $name, driven by [$inst getName] ($master), not sized"
     }
   }
-  puts "ECO: $sized buffers sized up for slew"
+  puts "ECO: $sized drivers sized up for slew"
   if {$sized == 0} break
 }
 
