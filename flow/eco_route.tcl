@@ -24,7 +24,9 @@ if {$flag eq "NULL"} {
 
 # The router can stop with DRT-1231 (a pin without an access point) on
 # nets that the repair did not touch. Their wires are then taken up as well
-# and the route runs again, at most three times.
+# and the route runs again, at most six times. (The slice's ECO route in
+# runs/slice-route-3 stopped twice, each time at the scan enable pin of a
+# flip-flop that no repair had moved and whose nets were all routed.)
 if {[$flag getValue]} {
   set attempt 0
   while 1 {
@@ -42,7 +44,7 @@ if {[$flag getValue]} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    if {$attempt >= 6 || [llength $pins] == 0} {
       error "eco_route: detailed route failed: $message"
     }
     set freed {}
