@@ -140,16 +140,16 @@ $(BUILD)/$(2)/5_3_route.sig: $(BUILD)/$(2)/5_2_aim.odb flow/detail_route.tcl flo
 $(BUILD)/$(2)/5_3_route.odb: $(BUILD)/$(2)/5_3_route.sig
 	$$(call run,$(2),5_3_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/5_4_eco.odb: $(BUILD)/$(2)/5_4_eco.sig
 	$$(call run,$(2),5_4_extract,EXTRACT_DB=$(BUILD)/$(2)/5_3_route.odb EXTRACT_SPEF=$(BUILD)/$(2)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl)
 	$$(call run,$(2),5_4_eco,$(OPENROAD) flow/eco.tcl)
-	$$(call run,$(2),5_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$$(call run,$(2),5_4_eco_route,bash flow/eco_route.sh $(OPENROAD))
 	$$(call run,$(2),5_4_eco_2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
-	$$(call run,$(2),5_4_eco_route_2,$(OPENROAD) flow/eco_route.tcl)
+	$$(call run,$(2),5_4_eco_route_2,bash flow/eco_route.sh $(OPENROAD))
 	$$(call run,$(2),5_4_eco_3,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
-	$$(call run,$(2),5_4_eco_route_3,$(OPENROAD) flow/eco_route.tcl)
+	$$(call run,$(2),5_4_eco_route_3,bash flow/eco_route.sh $(OPENROAD))
 	@rm -f $(BUILD)/$(2)/5_4_eco_before.spef
 
 $(BUILD)/$(2)/6_final.sig: $(BUILD)/$(2)/5_4_eco.odb flow/final.tcl flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE

@@ -343,5 +343,5 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 odb::dbBoolProperty_create $block eco_reroute $reroute
-file delete $output/5_4_eco_before.spef
+file delete $output/5_4_eco_before.spef $output/5_4_eco_route.retry
 write_db $output/5_4_eco_grt.odb

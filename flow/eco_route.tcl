@@ -23,28 +23,44 @@ if {$flag eq "NULL"} {
 }
 
 # The router can stop with DRT-1231 (a pin without an access point) on
-# nets that the repair did not touch. Their wires are then taken up as well
-# and the route runs again, at most six times. (The slice's ECO route in
-# runs/slice-route-3 stopped twice, each time at the scan enable pin of a
-# flip-flop that no repair had moved and whose nets were all routed.)
+# nets that the repair did not touch. Their names are then kept in
+# 5_4_eco_route.retry and the session ends with status 3; the stage starts
+# a new session, which reads the ECO's database again and takes up those
+# nets' wires as well, at most six sessions in all. (The slice's ECO route
+# in runs/slice-route-3 stopped twice, each time at the scan enable pin of
+# a flip-flop that no repair had moved, and its third attempt, made in the
+# same session, ended with 10,276 markers that no later pass worked on.)
+set retry_file $output/5_4_eco_route.retry
 if {[$flag getValue]} {
-  set attempt 0
-  while 1 {
-    incr attempt
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc  $output/5_4_eco_drc.rpt \
-        -droute_end_iter 40 \
-        -or_seed 1 \
-        -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  set retried {}
+  if {[file exists $retry_file]} {
+    set handle [open $retry_file]
+    set retried [split [string trim [read $handle]] \n]
+    close $handle
+  }
+  foreach line $retried {
+    foreach name $line {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_route: $retry_file names $name, which is not a net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+  }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc  $output/5_4_eco_drc.rpt \
+      -droute_end_iter 40 \
+      -or_seed 1 \
+      -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 6 || [llength $pins] == 0} {
+    if {[llength $retried] >= 5 || [llength $pins] == 0} {
       error "eco_route: detailed route failed: $message"
     }
     set freed {}
@@ -56,14 +72,16 @@ if {[$flag getValue]} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco_route: DRT-1231 names $pin, which is not a connected pin"
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend freed [$net getName]
+      lappend freed [[$iterm getNet] getName]
     }
-    puts "ECO route: attempt $attempt stopped at DRT-1231; wires of [join $freed {, }] taken up"
+    set handle [open $retry_file a]
+    puts $handle [lsort -unique $freed]
+    close $handle
+    puts "ECO route: attempt [expr {[llength $retried] + 1}] stopped at DRT-1231;\
+      the next session takes up the wires of [join $freed {, }] as well"
+    exit 3
   }
+  file delete $retry_file
 } else {
   close [open $output/5_4_eco_drc.rpt w]
 }
