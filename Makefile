@@ -11,7 +11,8 @@ SHELL       := /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
 # Every OpenROAD stage runs at one thread count, so that a run repeats
-# exactly; the recorded runs used 8.
+# exactly; the recorded runs ran at 8 (flow/platform.tcl fixed that count
+# until runs/slice-route-3, whatever THREADS said).
 THREADS     ?= 8
 OPENROAD    := openroad -exit -no_init -threads $(THREADS)
 BUILD       ?= build

@@ -7,7 +7,9 @@ set design       $::env(DESIGN)
 set output       $::env(OUTPUT_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 8
+# The thread count is the command line's (-threads, THREADS in make): a
+# set_thread_count here overrode it, so every stage ran at 8 threads
+# whatever make asked (found in runs/slice-route-3).
 suppress_message STA 1212
 source flow/settings/$design.tcl
 

@@ -18,7 +18,8 @@ which set 8 threads after the command line's ``-threads`` had set its own
 count, until the fault was found in slice-route-3 (whose route logged 12
 threads, then 8). So every flow stage in these records ran at 8 threads; a
 record that names another count for a flow stage gives what the command
-line asked, not what ran.
+line asked, not what ran. platform.tcl now leaves the count to the
+command line.
 
 .. list-table::
    :header-rows: 1
