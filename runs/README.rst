@@ -318,12 +318,12 @@ command line.
    * - tile-route-6
      - sbuf_tile
      - 01a579d to 63ce520 (main build)
-     - Two-round ECO, fill, GDS and views; no sign-off run
-     - +15.7 (flow, extracted)
+     - Two-round ECO, fill, GDS and views; full sign-off
+     - -1.07 (sign-off; the flow read +15.7)
+     - -1.07
+     - +7.0 ps (sign-off, FF)
      - 0
-     - +5.1 ps (flow, FF)
-     - 0
-     - 5 (router, east edge)
+     - 8 at sign-off (the route's 5, 3 M5 spacing beside a climb); drc passes
      - 14,508 (56%)
    * - slice-grid-1 (trial)
      - sbuf_slice
@@ -335,6 +335,18 @@ command line.
      - 0
      - not routed
      - 114,685 (77%)
+   * - slice-route-3
+     - sbuf_slice
+     - ef5ab4d (main build, tile views of tile-route-6, new grid); ECO
+       scripts of f3a4778
+     - Detailed route; ECO stage failed; sign-off on the routed layout
+       before any ECO (final stage by hand)
+     - -78.0 (sign-off)
+     - -5,495
+     - -13.6 ps (sign-off, FF)
+     - 0
+     - 0 (route); sign-off routing and drc pass
+     - 115,382 (78%)
 
 Records:
 
@@ -356,3 +368,4 @@ Records:
 - `tile-route-5 <tile-route-5.rst>`_
 - `slice-grid-1 <slice-grid-1.rst>`_
 - `tile-route-6 <tile-route-6.rst>`_
+- `slice-route-3 <slice-route-3.rst>`_

@@ -38,32 +38,37 @@ see the miss (-1.0 ps). A route that leaves markers now calls for another
 ECO round, and the tile runs up to three. Neither change has been run on
 the tile yet: `make` reruns the tile's ECO stage next.
 
-The slice has been routed on tile-route-4's views (runs/slice-route-2),
-and that layout, before any ECO, had a full sign-off run in a scratch
-build. Its static IR drop was 7.75% against 2.5%, and DRC flagged the
-maximum width of M6 and M7. Both came from the grid (runs/slice-grid-1).
-M8 and M9 have the sheet resistance of the layers below them in sign-off,
-and M8 stopped at the tiles, so the current crossed each tile through the
-tiles' own M6 straps. The stacks from M5 to M8 drew M6 pads 1.93 um tall,
-against 0.64 um allowed. The slice's grid is now a mesh of M8 and M9 at
-1.7 um with the rails 2.7 um apart, reaching the tiles' M6 through M7 pairs
-under M8, with six cut rows in each stack. Sign-off's drop analysis, run
-again by hand on slice-route-2's database with that grid, reads 1.80% (VSS)
-and 1.60% (VDD). `signoff --only drc` finds no judged marker on a scratch
-slice with the new grid, and that slice's global route has no overflow.
+The slice was rebuilt by `make` from synthesis on tile-route-6's views
+with the new grid of M8 and M9 meshes (runs/slice-grid-1), in
+runs/slice-route-3. Its global route has no overflow, and its detailed
+route ended with 0 violations after 8 passes (85 minutes at 8 threads). Its
+ECO stage failed. The repair read +4.0 ps setup and +5.0 ps hold before its
+route. The route then stopped twice at DRT-1231, on the scan enable pins of
+two flip-flops that no repair had moved. The third attempt, made in the
+same session, ended at 10,276 markers that no later pass worked on. The
+stage then failed because its script was edited while the session was
+still reading it, and `make` deleted the ECO's database. Each attempt after
+DRT-1231 is now a session of its own, which reads the ECO's database again
+(flow/eco_route.sh). A probe of that stage on the slice's routed database
+repeated the first stop at the same pin, and its second session went on
+routing (see the record for how far it got).
 
-The slice's ECO as committed takes up far fewer nets: a probe on
-slice-route-2's routed database (nets renamed) changed 241 cells, took up
-3,790 nets (19,425 before) and took setup from -57.1 to -7.4 ps and hold
-from -6.5 to +5.0 ps on the parasitics from before it. The ECO also sizes
-up the clock buffers behind clock pins that are slow at SS, for the six
-pins over 60 ps at TT. No slice layout has yet been built by the committed
-flow on the rebuilt tile's views: that is the next run. Every open check
-stands in [signoff/pending](signoff/pending). The figures below come from
-the runs named, which are recorded in [runs/](runs/README.rst), and from
-commit 63ce520 or earlier.
+So that the new grid and the rebuilt tile are judged on a routed slice, the
+route's database went through the committed final stage and GDS commands
+by hand, with no ECO, and had a full sign-off run. Routing, DRC (no judged
+marker on 308 of 1,540 windows), LVS and IR drop (1.85% VSS, 1.55% VDD
+against 2.5%) pass there, and so do equivalence, gate-level simulation,
+crossings, power (289.6 mW), bench, coverage and mutants. Open there:
+setup -78.0 ps, output setup -15.8 ps and hold -13.6 ps, 25 slew misses and
+25 clock pins at 81.4 ps of slew, as before any ECO, and the levels and
+record checks. The project's own checks on that layout with tile-route-6:
+all 51 scan chains shift, all 13 metrics pass (IR sum 2.29% against 3%),
+and flat timing is as listed below. Every open check stands in
+[signoff/pending](signoff/pending). The figures below come from the runs
+named, which are recorded in [runs/](runs/README.rst), and from commit
+1c5fb46 or earlier.
 
-![Slice routed on the final tile views, before any ECO, after fill (slice-route-2, ec67a21)](runs/images/sbuf_slice_route2.png)
+![Slice routed on tile-route-6's views with the new grid, before any ECO, after fill (slice-route-3, ef5ab4d flow)](runs/images/sbuf_slice_route3.png)
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -90,21 +95,19 @@ commit 63ce520 or earlier.
 | Tile rebuild: global route / detailed route    | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-6 (01a579d) |
 | Tile rebuild after the ECO (flow, extracted)   | met, no violation | setup +15.7 ps, hold +5.1 ps, no slew miss / 5 router markers | tile-route-6 (63ce520) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
-| Slice setup after the tree and chain order (estimated) | met       | +0.2 ps, hold +5.7 ps, 4,250 hold cells | slice-route-1 (5dbd7f5, earlier tile views) |
-| Slice global route overflow                    | none              | 0                                  | slice-route-1 (5dbd7f5, earlier tile views) |
-| Slice detailed route                           | no violation      | 8 M6 spacing at tile pins          | slice-route-2 (ec67a21)   |
-| Slice setup / hold, sign-off, before any ECO   | met               | -57.1 ps (SS) / -6.5 ps (FF), nets renamed | sign-off, slice-route-2 (ec67a21, scratch) |
-| Slice LVS / DRC, sign-off, before any ECO      | pass              | pass / M6.W.2 and M7.W.2 (1,056 markers on 308 of 1,540 windows) | sign-off, slice-route-2 (ec67a21, scratch) |
-| Slice static IR drop / power, sign-off         | at most 2.5%      | 7.75% (VSS), 6.89% (VDD) / 288.4 mW | sign-off, slice-route-2 (ec67a21, scratch) |
-| Slice static IR drop, new grid                 | at most 2.5%      | 1.80% (VSS), 1.60% (VDD), sign-off's analysis run by hand on slice-route-2's database | slice-grid-1 (d1f1bbc) |
-| Slice DRC, new grid, signal nets unrouted      | pass              | no judged marker (308 of 1,540 windows) | `signoff --only drc`, slice-grid-1 (01a579d, scratch) |
-| Slice ECO probe on slice-route-2 (nets renamed) | few nets taken up | 241 cells changed, 3,790 nets; setup -7.4 ps, hold +5.0 ps before its route | slice ECO probe (9d87975, scratch) |
+| Slice setup after the tree and chain order (estimated) | met       | -5.2 ps, hold +6.6 ps, 4,287 hold cells | slice-route-3 (ef5ab4d)   |
+| Slice global route overflow                    | none              | 0                                  | slice-route-3 (ef5ab4d)   |
+| Slice detailed route                           | no violation      | 0 after 8 passes                   | slice-route-3 (ef5ab4d)   |
+| Slice setup / hold, sign-off, before any ECO   | met               | -78.0 ps (SS) / -13.6 ps (FF)      | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
+| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
+| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.6 mW | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
+| Slice ECO stage (committed flow)               | few nets, no violation | 310 cells changed, 4,639 nets; +4.0 ps / +5.0 ps before its route; route failed (2 DRT-1231 stops, then 10,276 markers) | slice-route-3 (f3a4778 ECO scripts) |
 | Flat timing, func SS setup / FF hold           | met               | -57.1 ps / -8.4 ps                 | `make check-flat`, slice-route-2 (scratch) |
-| Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-2 (scratch) |
-| Sum of IR drops of both levels                 | at most 3%        | 8.19%                              | `make check-metrics`, slice-route-2 (scratch) |
+| Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-3 (scratch final) |
+| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-6 and slice-route-3 |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
-| SLVT share                                     | at most 32%       | tile 1 cell, slice 0.0%            | tile-place, slice-place-3 |
-| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on the tile's ECO layout (tile-route-4, ae2f11e) |
+| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.2% of cell area | `make check-metrics`, tile-route-6 and slice-route-3 |
+| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on tile-route-6 (63ce520) |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
@@ -113,24 +116,34 @@ slice's through detailed route, the tile's SRAM clocks with a repeater at
 each channel's top, fed by a foot buffer aimed on the global route, the
 tile's ECO stage with its patches kept, the slice's clock trees, grid and
 scan chains ordered by clock-tree leaf, the spine foot's overflow
-(design-review finding 9), and the project's own checks (four-state reset
+(design-review finding 9), the slice's IR drop and grid DRC (on a routed
+layout, at sign-off), and the project's own checks (four-state reset
 simulation, scan shift, flat timing, and the SLVT, utilization, channel,
 skew and IR-sum metrics), each seen to fail on a bad input and each now run
 on real layouts of both levels. The tile's DRC and LVS pass at sign-off,
-and the slice's LVS passes on its scratch layout.
+and so do the slice's routing, DRC and LVS on its routed layout before any
+ECO.
 
-Open on the tile: the 5 markers that the rebuilt tile's ECO route left
-beside its east-edge pins (runs/tile-route-6), and a sign-off run of that
-layout, which then takes over from tile-route-4's. Open on the slice: a layout
-from the committed flow on the rebuilt tile's views, through its ECO, and
-its sign-off, which must show the new grid's drop and DRC on a routed
-layout; setup in the matcher (-57.1 ps before any ECO on slice-route-2,
--7.4 ps after the probe's repair), the scan output path (-39.1 ps) and the
-6 clock pins at 80.2 ps of slew against 60 on slice-route-2. The flow's
-own drop stage (`make slice-ir`) reads the grid with the platform's
-resistances and read 2.3% on the old grid where sign-off read 7.75%, so it
-does not predict sign-off. `make signoff` has not run from a clean
-checkout: at 8 threads the slice's route alone takes 2.5 hours. Two tile mutants survive: a write
+Open on the tile (tile-route-6): setup -1.07 ps at one input path and 8
+routing markers. The flow's fixes for both (constraints read after the
+parasitics, a third ECO round after a route that leaves markers, scan
+flip-flops in the slew size-up) are committed and not yet run on the tile;
+the M5 spacing beside the SRAM clock climbs, which the router does not
+report, has no fix yet. Open on the slice: a layout from the committed flow
+through its ECO and its recorded sign-off. The ECO stage failed in
+slice-route-3 (above), and the sign-off figures for the slice come from its
+routed layout before any ECO: setup -78.0 ps in the matcher, output setup
+-15.8 ps at a tile's scan output, hold -13.6 ps, 25 slew misses and 25
+clock pins at 81.4 ps of slew against 60. The worst input paths lose 70 to
+80 ps to the tree: the input delays count from the registers' mean
+arrival, and the read command's registers are clocked that much earlier.
+The flow's own drop stage (`make slice-ir`) reads the grid with the
+platform's resistances and read 2.3% on the old grid where sign-off read
+7.75%, so it does not predict sign-off. `make signoff` has not run from a
+clean checkout: at 8 threads the tile's stages took about 3.7 hours and the
+slice's about 3.5 hours in these runs, more than a session; every stage
+now runs at the THREADS that make is given (they all ran at 8 before).
+Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
 only clocks registers that reload their own values. Neither changes a port
