@@ -163,3 +163,6 @@ runs):
   channels 8.64 um, IR sum 2.29% (tile 0.44%, slice 1.85%). The slice's
   clock skew reads 85.0 ps and its insertion delay 536.2 ps (no budget in
   the specification).
+- ``make check-flat``: func SS setup -78.0 ps (TNS -5,684.1 ps), func FF
+  hold -13.6 ps, shift FF hold -9.5 ps; shift SS passes, and the run with a
+  wrong tile instance fails as it must. The reports are in runs/flat.

@@ -102,7 +102,7 @@ named, which are recorded in [runs/](runs/README.rst), and from commit
 | Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
 | Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.6 mW | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
 | Slice ECO stage (committed flow)               | few nets, no violation | 310 cells changed, 4,639 nets; +4.0 ps / +5.0 ps before its route; route failed (2 DRT-1231 stops, then 10,276 markers) | slice-route-3 (f3a4778 ECO scripts) |
-| Flat timing, func SS setup / FF hold           | met               | -57.1 ps / -8.4 ps                 | `make check-flat`, slice-route-2 (scratch) |
+| Flat timing, func SS setup / FF hold; shift FF hold | met          | -78.0 ps / -13.6 ps; -9.5 ps (shift SS passes) | `make check-flat`, tile-route-6 and slice-route-3 (scratch final); reports in runs/flat |
 | Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-3 (scratch final) |
 | Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-6 and slice-route-3 |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
