@@ -183,6 +183,7 @@ set summary [format "flat %-5s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS
 file mkdir [file dirname $report]
 set handle [open $report w]
 puts $handle "Flat timing of sbuf_slice with [llength $tiles] tiles, mode $mode, corner $corner"
+puts $handle "Written by checks/flat_timing.tcl (make check-flat)"
 puts $handle ""
 puts $handle "Netlists     $slice_netlist"
 puts $handle "             $tile_netlist"
