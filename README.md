@@ -204,8 +204,8 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 11 minutes (664 s)
-at commit 63ce520.
+`make ci` passed on a clean clone with an empty HOME in 9 minutes (527 s)
+at commit d3b64a8.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 A run repeats exactly only at the same count, and the recorded runs used 8.
