@@ -166,3 +166,27 @@ runs):
 - ``make check-flat``: func SS setup -78.0 ps (TNS -5,684.1 ps), func FF
   hold -13.6 ps, shift FF hold -9.5 ps; shift SS passes, and the run with a
   wrong tile instance fails as it must. The reports are in runs/flat.
+
+7 ECO probe with a session for each attempt
+===========================================
+
+The committed ECO stage of 9e07014 (scan flip-flops in the slew size-up, a
+new session after each DRT-1231 stop) was run by hand in a scratch folder
+on a copy of this run's ``5_3_route.odb``, at 6 threads: extraction,
+``eco.tcl`` and ``flow/eco_route.sh``. Its repair was the same as in
+section 3 (310 cells changed, 4,639 nets taken up; no scan flip-flop drove
+a slew miss here).
+
+- Sessions 1 and 2 stopped at DRT-1231 at the same two scan enable pins
+  as in section 3, so the stop repeats exactly.
+- Session 3, with both scan enable nets taken up, ran without a stop:
+  11,376 violations after the first pass, 1,180, 800, 31, 13, 9, 9, then
+  0 after the 8th pass, in 63.5 minutes (peak 27.9 GB). The stage took
+  1 h 49 min in all.
+- After it, on the flow's extraction: setup -15.5 ps (TNS -37.5 ps), hold
+  +0.1 ps, no slew or capacitance miss. The setup miss is the input path
+  of section 1 (``rd3_ptr[9]`` to ``u_read_cmd.collision[3]_reg``). The
+  slice runs one ECO round, so nothing repairs it further.
+
+This layout had no final stage and no sign-off run; the probe shows only
+that the committed ECO stage completes on this slice.

@@ -35,8 +35,10 @@ input path at +15.7 ps because its ECO and final sessions read the
 constraints before the extracted parasitics, so the input delay's reference
 register arrived 16.7 ps early; they now read the parasitics first and
 see the miss (-1.0 ps). A route that leaves markers now calls for another
-ECO round, and the tile runs up to three. Neither change has been run on
-the tile yet: `make` reruns the tile's ECO stage next.
+ECO round (the tile runs up to three), and the slew size-up now takes scan
+flip-flops. None of these changes has run through the tile yet. Since
+flow/platform.tcl changed (it had fixed every stage at 8 threads), the
+next `make` rebuilds both levels from synthesis.
 
 The slice was rebuilt by `make` from synthesis on tile-route-6's views
 with the new grid of M8 and M9 meshes (runs/slice-grid-1), in
@@ -49,9 +51,11 @@ same session, ended at 10,276 markers that no later pass worked on. The
 stage then failed because its script was edited while the session was
 still reading it, and `make` deleted the ECO's database. Each attempt after
 DRT-1231 is now a session of its own, which reads the ECO's database again
-(flow/eco_route.sh). A probe of that stage on the slice's routed database
-repeated the first stop at the same pin, and its second session went on
-routing (see the record for how far it got).
+(flow/eco_route.sh). A probe of that stage on a copy of the slice's routed
+database stopped at the same two pins in its first two sessions; the third
+routed to 0 violations after 8 passes (64 minutes), and the extraction
+after it read setup -15.5 ps (an input path into the read command), hold
++0.1 ps and no slew miss. That probe layout went no further.
 
 So that the new grid and the rebuilt tile are judged on a routed slice, the
 route's database went through the committed final stage and GDS commands
