@@ -248,13 +248,38 @@ clean-flow:
 
 # Both levels to GDS, then the sign-off command at each level and the
 # project's own checks. Every step runs, and the target fails at the end if
-# any of them failed.
+# any of them failed. Steps that read nothing of each other overlap: the
+# tile's sign-off runs while the slice is built (the slice's flow reads only
+# the tile's views and GDS), and the scan and four-state simulations run
+# beside the slice's sign-off. The slice's sign-off waits for the tile's,
+# whose folder it reads; flat timing and the metrics read both folders and
+# come last. The cell models that both simulations read are made before
+# they start. Each background step writes its console to its own file under
+# $(BUILD), shown when it has ended.
 SIGNOFF_STEPS := signoff-tile signoff-slice check-flat check-metrics check-scan check-fourstate
+SIGNOFF_LOGS  := $(BUILD)/signoff-console
 
 .PHONY: signoff $(SIGNOFF_STEPS)
-signoff: tile-gds tile-views slice-gds
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	$(MAKE) --no-print-directory tile-gds tile-views || { echo "signoff: failed: tile build"; exit 1; }; \
+	echo "== signoff-tile in the background, console in $(SIGNOFF_LOGS)/signoff-tile.out"; \
+	$(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_LOGS)/signoff-tile.out 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory slice-gds || failed="$$failed slice-build"; \
+	$(MAKE) --no-print-directory $(CELL_MODELS) || failed="$$failed cell-models"; \
+	pids=""; \
+	for step in check-scan check-fourstate; do \
+	  echo "== $$step in the background, console in $(SIGNOFF_LOGS)/$$step.out"; \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.out 2>&1 & pids="$$pids $$step:$$!"; \
+	done; \
+	wait $$tile || failed="$$failed signoff-tile"; \
+	echo "== signoff-tile ended"; cat $(SIGNOFF_LOGS)/signoff-tile.out; \
+	$(MAKE) --no-print-directory signoff-slice || failed="$$failed signoff-slice"; \
+	for entry in $$pids; do \
+	  wait $${entry#*:} || failed="$$failed $${entry%%:*}"; \
+	  echo "== $${entry%%:*} ended"; cat $(SIGNOFF_LOGS)/$${entry%%:*}.out; \
+	done; \
+	for step in check-flat check-metrics; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
