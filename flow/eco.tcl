@@ -332,6 +332,32 @@ if {[file exists $route_report]} {
 }
 puts "ECO: $marked more nets at the last route's markers, $relaxed ports' nets on the default rule"
 
+# Nets that the last ECO route laid closer to a wide SRAM clock wire than
+# its rule's spacing are taken up with every net on that rule, whose route
+# then keeps the spacing against them (eco_route.tcl, ndr_spacing.py). A
+# probe on tile-route-7's ECO database took up its four climbs and the
+# three nets at sign-off's M5 markers, and routed them to 0 violations,
+# with no marker at sign-off's routing check.
+set ndr_file $output/5_4_eco_ndr.nets
+set near 0
+if {$round > 1 && [file exists $ndr_file]} {
+  set handle [open $ndr_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $ndr_file names $name, which is not a net"
+    }
+    if {![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr near
+    }
+  }
+  close $handle
+}
+file delete $ndr_file
+puts "ECO: $near more nets beside wide rule wires or on their rule"
+
 # The route runs in a session of its own (eco_route.tcl), and only the
 # touched nets are taken up: a full reroute of the block took 51 minutes
 # and ended at 2 violations (runs/tile-route-3, sections 6 and 7).

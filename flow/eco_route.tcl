@@ -97,6 +97,26 @@ check_supplies
 file delete $output/5_4_eco_grt.odb
 write_db $output/5_4_eco.odb
 
+# The router keeps a non-default rule's spacing only while it routes the
+# rule's net, so a net routed here beside a wide SRAM clock wire that stayed
+# in place can sit at a plain wire's spacing (tile-route-7: three M5 markers
+# at sign-off, none from the router). ndr_spacing.py lists such nets, with
+# the nets of their rule, in 5_4_eco_ndr.nets; each counts as a router
+# marker, and the next round takes them all up.
+set ndr_file $output/5_4_eco_ndr.nets
+file delete $ndr_file
+puts [exec -ignorestderr openroad -python -exit -no_init flow/ndr_spacing.py $output/5_4_eco.odb $ndr_file]
+set handle [open $ndr_file]
+set ndr_nets [split [string trim [read $handle]] \n]
+close $handle
+set near 0
+foreach name $ndr_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    incr near
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -121,12 +141,13 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # A miss or a router marker left here calls for another round (eco.tcl),
-# which reads this extraction and takes up the nets at the markers
+# which reads this extraction and takes up the nets at the markers; the
+# markers count the nets that ndr_spacing.py found
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set handle [open $output/5_4_eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $handle]]
+set markers [expr {[regexp -all -line {^violation type:} [read $handle]] + $near}]
 close $handle
 file delete $output/5_4_eco.misses $output/5_4_eco_before.spef
 if {$setup < 0 || $hold < 0 || [string match *VIOLATED* $limits] || $markers > 0} {
