@@ -347,6 +347,16 @@ command line.
      - 0
      - 0 (route); sign-off routing and drc pass
      - 115,382 (78%)
+   * - tile-route-7
+     - sbuf_tile
+     - 8d4fe9b (``make signoff`` from a clean checkout, 14 threads)
+     - Two ECO rounds, fill, GDS and views; full sign-off
+     - +4.2 (sign-off; the flow read +5.3)
+     - 0
+     - +4.3 ps (sign-off)
+     - 0
+     - 0 (router); 3 M5 spacing beside a climb at sign-off; drc passes
+     - 14,491 (56%)
 
 Records:
 
@@ -369,3 +379,4 @@ Records:
 - `slice-grid-1 <slice-grid-1.rst>`_
 - `tile-route-6 <tile-route-6.rst>`_
 - `slice-route-3 <slice-route-3.rst>`_
+- `tile-route-7 <tile-route-7.rst>`_
