@@ -26,9 +26,23 @@ CELL_MODELS      := $(SIM_BUILD)/models/asap7_L.v $(SIM_BUILD)/models/asap7_SL.v
 # The kit ships its cell models for RVT only, and the netlists use LVT and
 # SLVT, so each threshold gets a renamed run-time copy. The UDPs inside are
 # guarded by defines, so both copies load together.
-$(SIM_BUILD)/models/asap7_%.v: $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v
+#
+# Every arc in the kit's models has zero delay, so a flip-flop whose clock
+# passes more tree buffers than its launching flip-flop's clock and data
+# path took the new data on the same edge: in slice-route-4 scan chain 14
+# lost a stage at a hop whose capture clock is six cells deeper. The copies
+# give each flip-flop's and latch's output 10 ps after its clock, which
+# every clock edge of the zero-delay tree precedes; combinational arcs keep
+# zero delay. A copy with other than the kit's 23 flip-flops and latches
+# delayed fails.
+SEQ_OUTPUT_DELAY := -e 's/buf (QN, int_fwire_IQN);/buf \#(0.01) (QN, int_fwire_IQN);/' \
+                    -e 's/buf (Q, int_fwire_IQ);/buf \#(0.01) (Q, int_fwire_IQ);/'
+$(SIM_BUILD)/models/asap7_%.v: $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v checks/sims.mk
 	@mkdir -p $(@D)
-	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	cat $(filter %.v,$^) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(SEQ_OUTPUT_DELAY) > $@.next
+	@delayed=$$(grep -c 'buf #(0.01)' $@.next); \
+	  if [ "$$delayed" -ne 23 ]; then echo "cell models: $$delayed sequential outputs delayed, expected the 23 flip-flops and latches"; rm -f $@.next; exit 1; fi
+	mv $@.next $@
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
