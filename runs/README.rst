@@ -19,7 +19,8 @@ count, until the fault was found in slice-route-3 (whose route logged 12
 threads, then 8). So every flow stage in these records ran at 8 threads; a
 record that names another count for a flow stage gives what the command
 line asked, not what ran. platform.tcl now leaves the count to the
-command line.
+command line. tile-route-7 and slice-route-4, made by ``make signoff``
+from a clean checkout, ran at 14.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +358,17 @@ command line.
      - 0
      - 0 (router); 3 M5 spacing beside a climb at sign-off; drc passes
      - 14,491 (56%)
+   * - slice-route-4
+     - sbuf_slice
+     - 8d4fe9b (``make signoff`` from a clean checkout, 14 threads, tile
+       views of tile-route-7)
+     - ECO (one round, two route sessions), fill, GDS; full sign-off
+     - -5.1 (sign-off; the flow read -4.0)
+     - -5.1
+     - +0.4 ps (sign-off)
+     - 0
+     - 0 (router); sign-off routing and drc pass
+     - 115,460 (78%)
 
 Records:
 
@@ -380,3 +392,4 @@ Records:
 - `tile-route-6 <tile-route-6.rst>`_
 - `slice-route-3 <slice-route-3.rst>`_
 - `tile-route-7 <tile-route-7.rst>`_
+- `slice-route-4 <slice-route-4.rst>`_

@@ -85,6 +85,43 @@ commit placed where sign-off finds the locked limits (``-j 8 --record``,
 
   SIGNOFF OPEN sbuf_tile (not signed off): 26 passed; open: routing
 
+Its checks, as the command printed them (notes left out)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 12 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  grid         7 of 7 items passed, 21 s
+  PASS  structure    6 of 6 items passed, 23 s
+  PASS  design       14 of 14 items passed, 29 s
+  PASS  crossings    2 of 2 items passed, 73 s
+  PASS  parasitics   3 of 3 items passed, 79 s
+  PASS  electrical   13 of 13 items passed, 81 s
+  PASS  slack        36 of 36 items passed, 84 s
+  PASS  corners      11 of 11 items passed, 84 s
+  PASS  equiv        6 of 6 items passed, 97 s
+  PASS  macros       7 of 7 items passed, 97 s
+  PASS  coverage     3 of 3 items passed, 98 s
+  PASS  lvs          7 of 7 items passed, 104 s
+  PASS  rtl          6 of 6 items passed, 113 s
+  PASS  bench        13 of 13 items passed, 148 s
+  PASS  power        3 of 3 items passed, 315 s
+  PASS  exceptions   3 of 3 items passed, 327 s
+  PASS  clocks       10 of 10 items passed, 327 s
+  PASS  constrained  19 of 19 items passed, 327 s
+  PASS  sdc          20 of 20 items passed, 329 s
+  OPEN  routing      5 of 6 items passed, 422 s
+  PASS  gatesim      20 of 20 items passed, 426 s
+  PASS  ir           2 of 2 items passed, 480 s
+  PASS  drc          3 of 3 items passed, 509 s
+  PASS  mutants      2 of 2 items passed, 543 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
 =========================  ==================================================
 Lock                       2 of 2 items passed
 Slack                      setup +4.2 ps, hold +4.3 ps, every mode and

@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile after its two-round ECO stage, with fill (tile-route-6, 63ce520)](runs/images/sbuf_tile_route6.png)
+![Routed bank tile after its two ECO rounds, with fill, from `make signoff` on a clean checkout (tile-route-7, 8d4fe9b)](runs/images/sbuf_tile_route7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -21,58 +21,64 @@ found in the plan and the test or run that covers each.
 
 The design is not signed off. The RTL is frozen (see below).
 
-The tile's committed flow runs through detailed route, an ECO of up to
-three rounds, fill, GDS and views. It rebuilt the tile from its grid stage
-(runs/tile-route-6); after the second ECO round the flow read setup
-+15.7 ps and hold +5.1 ps on extracted wires, and the route left 5 markers
-at the tile's east edge. That layout is now the tile of record. Its full
-sign-off passed 24 checks, DRC, LVS, IR drop (0.44%), gate-level simulation
-and mutants among them, with no slew miss and hold +7.0 ps. Two stay open:
-setup -1.07 ps at one input path (`wr_valid[0]` to the input-data clock
-gate) and 8 routing markers (the route's 5, and 3 M5 spacing misses beside
-an SRAM clock climb that the router does not report). The flow read that
-input path at +15.7 ps because its ECO and final sessions read the
-constraints before the extracted parasitics, so the input delay's reference
-register arrived 16.7 ps early; they now read the parasitics first and
-see the miss (-1.0 ps). A route that leaves markers now calls for another
-ECO round (the tile runs up to three), and the slew size-up now takes scan
-flip-flops. None of these changes has run through the tile yet. Since
-flow/platform.tcl changed (it had fixed every stage at 8 threads), the
-next `make` rebuilds both levels from synthesis.
+`make signoff` ran once from a clean checkout: commit 8d4fe9b, cloned with
+an empty build folder, `make signoff THREADS=14`, from 20:30 UTC on
+2026-12-25 to 01:25 (tile about 1.5 hours, slice about 2.5 hours, then
+the slice's sign-off and the own checks in 50 minutes). It built both levels to GDS, ran `signoff` at each level
+in both modes and the project's own checks, and failed, as it must while
+any check is open. Its runs are recorded as tile-route-7 and
+slice-route-4, whose figures are those below.
 
-The slice was rebuilt by `make` from synthesis on tile-route-6's views
-with the new grid of M8 and M9 meshes (runs/slice-grid-1), in
-runs/slice-route-3. Its global route has no overflow, and its detailed
-route ended with 0 violations after 8 passes (85 minutes at 8 threads). Its
-ECO stage failed. The repair read +4.0 ps setup and +5.0 ps hold before its
-route. The route then stopped twice at DRT-1231, on the scan enable pins of
-two flip-flops that no repair had moved. The third attempt, made in the
-same session, ended at 10,276 markers that no later pass worked on. The
-stage then failed because its script was edited while the session was
-still reading it, and `make` deleted the ECO's database. Each attempt after
-DRT-1231 is now a session of its own, which reads the ECO's database again
-(flow/eco_route.sh). A probe of that stage on a copy of the slice's routed
-database stopped at the same two pins in its first two sessions; the third
-routed to 0 violations after 8 passes (64 minutes), and the extraction
-after it read setup -15.5 ps (an input path into the read command), hold
-+0.1 ps and no slew miss. That probe layout went no further.
+The tile (tile-route-7) passes every sign-off check but one. Setup is
++4.2 ps and hold +4.3 ps at sign-off in every mode and corner; DRC, LVS,
+IR drop (0.44%), gate-level simulation, clocks and mutants pass. Routing is
+open at 3 M5 spacing markers, where nets that the ECO's second round routed
+sit 24 nm from an SRAM clock climb's 120 nm wire, which the router does not
+report. A scratch probe rerouted those nets with the climbs and passed
+sign-off's routing check; the ECO now finds such nets itself and takes
+them up in its next round (flow/ndr_spacing.py, 1ea534b), which no build
+has run yet. In `make signoff`, the tile's sign-off read FAIL, since the
+pending row of the tile's slack had nothing left to hold and the clone
+stood where sign-off finds no locked limits; run again after the row was
+removed, from a checkout beside the locked limits, it reads OPEN with 26
+checks passed (runs/tile-route-7, section 3).
 
-So that the new grid and the rebuilt tile are judged on a routed slice, the
-route's database went through the committed final stage and GDS commands
-by hand, with no ECO, and had a full sign-off run. Routing, DRC (no judged
-marker on 308 of 1,540 windows), LVS and IR drop (1.85% VSS, 1.55% VDD
-against 2.5%) pass there, and so do equivalence, gate-level simulation,
-crossings, power (289.6 mW), bench, coverage and mutants. Open there:
-setup -78.0 ps, output setup -15.8 ps and hold -13.6 ps, 25 slew misses and
-25 clock pins at 81.4 ps of slew, as before any ECO, and the levels and
-record checks. The project's own checks on that layout with tile-route-6:
-all 51 scan chains shift, all 13 metrics pass (IR sum 2.29% against 3%),
-and flat timing is as listed below. Every open check stands in
-[signoff/pending](signoff/pending). The figures below come from the runs
-named, which are recorded in [runs/](runs/README.rst), and from commit
-1c5fb46 or earlier.
+The slice (slice-route-4) routed to 0 violations after 8 passes with no
+global-route overflow, and its ECO routed to 0 violations in its second
+session (the first stopped at DRT-1231 on a scan enable pin). Its sign-off
+passed 25 checks, routing, DRC (no judged marker on 308 of 1,540 windows),
+LVS, IR drop (1.85% on VSS, 1.55% on VDD, against 2.5%), electrical,
+equivalence, gate-level simulation, bench, coverage and mutants among them,
+with hold +0.4 ps at every corner and power 289.2 mW. Open: setup -5.1 ps
+at one input path (`rd3_valid` to the read command's `busy[3]` register)
+at SS, clock slew 92.6 ps at TT against 60 on 16 of 15,947 clock pins, and
+levels, since the tile's run is open. Its verdict read FAIL because two
+pending rows (electrical, record) had nothing left to hold; they are
+removed. The input paths into the read command lose about 57 ps to the
+clock's derates: their delays count from the tree's mean arrival at the
+late derate, while the register captures at its early arrival, on a tree
+of about 570 ps (runs/slice-route-4, section 6). On slice-route-3's layout,
+where this was read, the register on such a path is clocked within 6 ps of
+the mean; the README said 70 to 80 ps early before this run, which was
+wrong.
 
-![Slice routed on tile-route-6's views with the new grid, before any ECO, after fill (slice-route-3, ef5ab4d flow)](runs/images/sbuf_slice_route3.png)
+The project's own checks in that run: the four-state simulation and all 13
+metrics pass (IR sum 2.29% against 3%, SLVT 0.2% and 0.3%); flat timing
+fails at func SS setup (-26.2 ps, the same input paths) and func FF hold
+(-4.2 ps on a path from the slice into a tile), and passes in shift mode;
+scan shift failed on one of the slice's 51 chains, which lost a stage to a
+race of the zero-delay simulation where a capture clock passes six more
+cells than its launch clock and data path, while sign-off's hold passes.
+The check's cell models now give flip-flop outputs 10 ps after the clock
+(3b1675a); with them, all 57 chains of that run's layouts shift and both
+bad inputs still fail. `make signoff` failed on the two sign-offs,
+check-scan and check-flat (runs/slice-route-4, section 4).
+
+Every open item stands in [signoff/pending](signoff/pending). The figures
+below come from the runs named, recorded in [runs/](runs/README.rst), and
+from commit 8d4fe9b or earlier unless a row says otherwise.
+
+![Slice on tile-route-7's views after its ECO, with fill, from `make signoff` on a clean checkout (slice-route-4, 8d4fe9b)](runs/images/sbuf_slice_route4.png)
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -90,63 +96,52 @@ named, which are recorded in [runs/](runs/README.rst), and from commit
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
-| Tile setup / hold, sign-off, ECO layout        | met               | -1.07 ps (SS, one input path) / +7.0 ps (FF) | sign-off, tile-route-6 (63ce520) |
-| Tile slew limit, sign-off, ECO layout          | none over         | none over, worst 311.9 ps          | sign-off, tile-route-6 (63ce520) |
-| Tile routing / DRC / LVS, sign-off, ECO layout | no violation      | 8 markers (M2 end-of-line, M3 and M5 spacing) / pass (57 of 285 windows) / pass | sign-off, tile-route-6 (63ce520) |
-| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.9 mW                    | sign-off, tile-route-6 (63ce520) |
-| Tile clock skew / slew / port skew (sign-off)  | see specification | 68.7 ps / 53.4 ps / 35.5 ps        | sign-off, tile-route-6 (63ce520) |
+| Tile setup / hold, sign-off                    | met               | +4.2 ps / +4.3 ps, every mode and corner | sign-off, tile-route-7 (8d4fe9b, `make signoff`) |
+| Tile slew limit, sign-off                      | none over         | none over, worst 310 ps (SS) against 320 | sign-off, tile-route-7 (8d4fe9b) |
+| Tile routing / DRC / LVS, sign-off             | no violation      | 3 markers (M5 spacing beside an SRAM clock climb) / pass (57 of 285 windows) / pass | sign-off, tile-route-7 (8d4fe9b) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.8 mW                    | sign-off, tile-route-7 (8d4fe9b) |
+| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.5 ps / 53.7 ps / 27.6 ps        | sign-off, tile-route-7 (8d4fe9b) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
-| Tile rebuild: global route / detailed route    | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-6 (01a579d) |
-| Tile rebuild after the ECO (flow, extracted)   | met, no violation | setup +15.7 ps, hold +5.1 ps, no slew miss / 5 router markers | tile-route-6 (63ce520) |
+| Tile from a clean checkout: global route / detailed route | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-7 (8d4fe9b) |
+| Tile after the ECO (flow, extracted)           | met, no violation | setup +5.3 ps, hold +6.5 ps, no slew miss / 0 router markers after 2 rounds | tile-route-7 (8d4fe9b) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
-| Slice setup after the tree and chain order (estimated) | met       | -5.2 ps, hold +6.6 ps, 4,287 hold cells | slice-route-3 (ef5ab4d)   |
-| Slice global route overflow                    | none              | 0                                  | slice-route-3 (ef5ab4d)   |
-| Slice detailed route                           | no violation      | 0 after 8 passes                   | slice-route-3 (ef5ab4d)   |
-| Slice setup / hold, sign-off, before any ECO   | met               | -78.0 ps (SS) / -13.6 ps (FF)      | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
-| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
-| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.6 mW | sign-off, slice-route-3 (ef5ab4d flow, final stage by hand) |
-| Slice ECO stage (committed flow)               | few nets, no violation | 310 cells changed, 4,639 nets; +4.0 ps / +5.0 ps before its route; route failed (2 DRT-1231 stops, then 10,276 markers) | slice-route-3 (f3a4778 ECO scripts) |
-| Flat timing, func SS setup / FF hold; shift FF hold | met          | -78.0 ps / -13.6 ps; -9.5 ps (shift SS passes) | `make check-flat`, tile-route-6 and slice-route-3 (scratch final); reports in runs/flat |
-| Slice scan chains                              | all shift         | 51 of 51 pass                      | `make check-scan-slice`, slice-route-3 (scratch final) |
-| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-6 and slice-route-3 |
+| Slice setup after the tree and chain order (estimated) | met       | +0.5 ps, hold +6.2 ps, 4,490 hold cells | slice-route-4 (8d4fe9b) |
+| Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
+| Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
+| Slice setup / hold, sign-off                   | met               | -5.1 ps (SS, one input path) / +0.4 ps (every corner) | sign-off, slice-route-4 (8d4fe9b, `make signoff`) |
+| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-4 (8d4fe9b) |
+| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.2 mW | sign-off, slice-route-4 (8d4fe9b) |
+| Slice clock skew / slew / port skew (sign-off) | see specification | 70.5 ps / 92.6 ps at TT on 16 pins (60 allowed) / 35.2 ps | sign-off, slice-route-4 (8d4fe9b) |
+| Slice ECO stage (committed flow)               | few nets, no violation | 749 cells changed, 8,647 nets; +3.5 ps / +5.0 ps before its route; 0 violations in its second session; -4.0 ps / +0.4 ps after | slice-route-4 (8d4fe9b) |
+| Flat timing, func SS setup / FF hold; shift   | met               | -26.2 ps / -4.2 ps; shift SS and FF pass | `make check-flat` in `make signoff`, tile-route-7 and slice-route-4 (8d4fe9b); reports in runs/flat |
+| Slice scan chains                              | all shift         | 50 of 51 in `make signoff` (chain 14: a zero-delay race); 51 of 51 with the check's flip-flop delay (3b1675a) | `make check-scan`, slice-route-4 (8d4fe9b) |
+| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-7 and slice-route-4 (8d4fe9b) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
-| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.2% of cell area | `make check-metrics`, tile-route-6 and slice-route-3 |
-| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan-tile` on tile-route-6 (63ce520) |
+| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.3% of cell area | `make check-metrics`, tile-route-7 and slice-route-4 (8d4fe9b) |
+| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan`, tile-route-7 (8d4fe9b) |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
-sign-off configuration, the tile's flow through GDS and views and the
-slice's through detailed route, the tile's SRAM clocks with a repeater at
-each channel's top, fed by a foot buffer aimed on the global route, the
-tile's ECO stage with its patches kept, the slice's clock trees, grid and
-scan chains ordered by clock-tree leaf, the spine foot's overflow
-(design-review finding 9), the slice's IR drop and grid DRC (on a routed
-layout, at sign-off), and the project's own checks (four-state reset
-simulation, scan shift, flat timing, and the SLVT, utilization, channel,
-skew and IR-sum metrics), each seen to fail on a bad input and each now run
-on real layouts of both levels. The tile's DRC and LVS pass at sign-off,
-and so do the slice's routing, DRC and LVS on its routed layout before any
-ECO.
+sign-off configuration, both levels' flows through GDS (the tile's views
+too), run by `make signoff` from a clean checkout, the tile's SRAM clocks
+with a repeater at each channel's top, fed by a foot buffer aimed on the
+global route, the ECO stage with its patches kept and a session for each
+route attempt, the slice's clock trees, grid and scan chains ordered by
+clock-tree leaf, the spine foot's overflow (design-review finding 9), and
+the project's own checks (four-state reset simulation, scan shift, flat
+timing, and the SLVT, utilization, channel, skew and IR-sum metrics), each
+seen to fail on a bad input. At sign-off, the tile's slack, electrical,
+DRC, LVS and IR drop pass, and the slice's hold, electrical, routing, DRC,
+LVS and IR drop.
 
-Open on the tile (tile-route-6): setup -1.07 ps at one input path and 8
-routing markers. The flow's fixes for both (constraints read after the
-parasitics, a third ECO round after a route that leaves markers, scan
-flip-flops in the slew size-up) are committed and not yet run on the tile;
-the M5 spacing beside the SRAM clock climbs, which the router does not
-report, has no fix yet. Open on the slice: a layout from the committed flow
-through its ECO and its recorded sign-off. The ECO stage failed in
-slice-route-3 (above), and the sign-off figures for the slice come from its
-routed layout before any ECO: setup -78.0 ps in the matcher, output setup
--15.8 ps at a tile's scan output, hold -13.6 ps, 25 slew misses and 25
-clock pins at 81.4 ps of slew against 60. The worst input paths lose 70 to
-80 ps to the tree: the input delays count from the registers' mean
-arrival, and the read command's registers are clocked that much earlier.
-The flow's own drop stage (`make slice-ir`) reads the grid with the
-platform's resistances and read 2.3% on the old grid where sign-off read
-7.75%, so it does not predict sign-off. `make signoff` has not run from a
-clean checkout: at 8 threads the tile's stages took about 3.7 hours and the
-slice's about 3.5 hours in these runs, more than a session; every stage
-now runs at the THREADS that make is given (they all ran at 8 before).
+Open: the tile's 3 M5 spacing markers beside an SRAM clock climb (the ECO's
+fix, 1ea534b, has not run in a build); the slice's setup at one input path
+(-5.1 ps at sign-off, -26.2 ps flat), where the clock's derates on a
+570 ps tree take about 57 ps from every input path; the slice's clock slew
+on 16 pins; levels at the slice, which follows from the tile; and the own
+checks listed in signoff/pending. The flow's own drop stage (`make
+slice-ir`) reads the grid with the platform's resistances and read 2.3% on
+the old grid where sign-off read 7.75%, so it does not predict sign-off.
 Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
@@ -208,11 +203,22 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 9 minutes (527 s)
-at commit d3b64a8.
+`make ci` passed on a clean clone with an empty HOME in 10 minutes (599 s,
+at low priority beside a route) at commit 79a4676; CI_LATER
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
-A run repeats exactly only at the same count, and the recorded runs used 8.
+The recorded runs used 8, except tile-route-7 and slice-route-4 (14).
+tile-route-7's stages through the detailed route repeated tile-route-6's
+figures at 8 threads to the digit; whether every stage repeats across
+counts was not tested.
+
+`make signoff` runs the tile's sign-off while the slice is built, and the
+scan and four-state simulations beside the slice's sign-off; each of those
+writes its console to build/signoff-console. At 14 threads it took about
+five hours in all. Sign-off compares the locked limits only from a checkout
+placed where it finds them; from elsewhere its lock check is not
+applicable, as it was for the tile's run inside `make signoff` in
+tile-route-7.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
