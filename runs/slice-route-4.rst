@@ -53,7 +53,7 @@ Repair                     17 buffers for slew (18 nets), 5 drivers sized
                            cell in front of a scan input
 Take-up                    749 cells changed, 5,369 beside them: 8,647
                            nets
-Route, session 1          stopped at DRT-1231 on
+Route, session 1           stopped at DRT-1231 on
                            ``u_spine_return.data_out[65]_reg/SE``, a flip-flop
                            that no repair had moved, after about 13 minutes
 Route, session 2           with that pin's net taken up as well: 0

@@ -33,7 +33,7 @@ Detailed route             1,787       40 passes, 1 marker left,
 ECO round 1                71 + 1,317  see section 2
 ECO round 2                56 + 1,000  see section 2
 ECO round 3                0           not needed
-Final, GDS, views          85 + 5 + 56
+Final, GDS, views          146         final 85 s, GDS 5 s, views 56 s
 =========================  ==========  ==================================
 
 Up to the SRAM clock aim the figures are tile-route-6's to the digit, and
