@@ -203,8 +203,8 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 10 minutes (599 s,
-at low priority beside a route) at commit 79a4676; CI_LATER
+`make ci` passed on a clean clone with an empty HOME in 10 minutes (570 s)
+at commit 732c0c6; later commits change only run records and this README.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7 and slice-route-4 (14).
