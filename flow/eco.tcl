@@ -73,10 +73,108 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Sign-off judges clock slew at TT. Where a level sets a target for it at
+# SS, each clock net that drives a register's clock pin over the target is
+# mended here, before the timing repair, so that the repair times the
+# registers on their new clock. Where the slowest pin reads more than half
+# the target above the driver's own output slew, the slew is mostly the
+# wire's, which sizing the driver up hardly reaches, so the pins over the
+# target are taken to a new buffer of the driver's size at their centre
+# (two buffers, for more than twelve pins).
+# Where the driver's own slew is more than half the target, or the wire's
+# share is less, the driver is sized up one step. On slice-route-4, sizing
+# BUFx8 up to BUFx12f took a wire-bound net's far pins only from 105.1 to
+# 97.0 ps at SS (92.6 ps at TT), and a net whose driver read 58.0 ps from
+# 91.1 to 79.3 ps (74.1 ps at TT), both over sign-off's 60 ps at TT
+# (runs/slice-route-4, section 8).
+if {[info exists eco_clock_slew]} {
+  set clock_larger {
+    BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  set slow_nets [dict create]
+  foreach pin [get_pins -quiet */CLK] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      dict lappend slow_nets [$net getName] $pin
+    }
+  }
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  set sized 0
+  dict for {name pins} $slow_nets {
+    set net    [$block findNet $name]
+    set inst   [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set out    [get_property [sta::find_pin "[$inst getName]/[[[$net getFirstOutput] getMTerm] getName]"] slew_max]
+    set worst  0
+    set placed {}
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend placed [list $pin {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation]]
+    }
+    set wire_bound [expr {$worst - $out > $eco_clock_slew / 2.0}]
+    if {$wire_bound} {
+      # More than twelve pins go to two buffers, halved along their longer
+      # spread, so that neither new buffer drives the whole spread again
+      set groups [list $placed]
+      if {[llength $placed] > 12} {
+        set xs [lmap entry $placed {lindex $entry 1}]
+        set ys [lmap entry $placed {lindex $entry 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $placed]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+      }
+      foreach group $groups {
+        set x 0
+        set y 0
+        foreach entry $group {
+          set x [expr {$x + [lindex $entry 1]}]
+          set y [expr {$y + [lindex $entry 2]}]
+        }
+        set x [expr {double($x) / [llength $group] / $dbu}]
+        set y [expr {double($y) / [llength $group] / $dbu}]
+        set loads [lmap entry $group {lindex $entry 0}]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+          -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+          -location [list $x $y] \
+          -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
+        set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        $new_net setSigType CLOCK
+        puts [format "ECO: %d clock pins up to %.1f ps behind %s (%.1f ps out) taken to %s (%s) at %.1f %.1f" \
+                [llength $loads] $worst [$inst getName] $out \
+                [[[$new_net getFirstOutput] getInst] getName] $master $x $y]
+        incr split
+      }
+    }
+    if {!$wire_bound || $out > $eco_clock_slew / 2.0} {
+      if {[dict exists $clock_larger $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_larger $master]]
+        incr sized
+      } else {
+        puts "ECO: clock slew over $eco_clock_slew ps behind [$inst getName] ($master), not sized"
+      }
+    }
+  }
+  puts "ECO: $split clock buffers added and $sized sized up for clock slew"
+}
+
 # Small margins: sign-off read one input path 2.4 ps worse than this
 # session and one slew 0.02 ps worse (runs/tile-route-4, section 5).
 repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_last_gasp
+# The setup margin is the level's (3 ps unless set): at the slice, an input
+# path that the repair left at +3.5 ps read -4.0 ps after the ECO's route
+# and -5.1 ps at sign-off (runs/slice-route-4).
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 3
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
 # Hold repair that reaches the resizer's buffer limit keeps what it inserted,
 # and the misses left stand in the reports.
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40} message]} {
@@ -126,38 +224,6 @@ for {set step 0} {$step < 3} {incr step} {
   }
   puts "ECO: $sized drivers sized up for slew"
   if {$sized == 0} break
-}
-
-# Sign-off judges clock slew at TT. Where a level sets a target for it at
-# SS, each clock buffer that drives a register's clock pin over the target
-# is sized up one step.
-if {[info exists eco_clock_slew]} {
-  set clock_larger {
-    BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  }
-  set slow_drivers [dict create]
-  foreach pin [get_pins -quiet */CLK] {
-    if {[get_property $pin slew_max] <= $eco_clock_slew} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$driver ne "NULL"} {
-      dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
-    }
-  }
-  set sized 0
-  dict for {name inst} $slow_drivers {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $clock_larger $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_larger $master]]
-      incr sized
-    } else {
-      puts "ECO: clock slew over $eco_clock_slew ps behind $name ($master), not sized"
-    }
-  }
-  puts "ECO: $sized clock buffers sized up for clock slew"
 }
 
 # A scan input that is still under the hold margin after hold repair gets

@@ -244,3 +244,78 @@ registers) has not been tried.
 
 ``runs/images/sbuf_slice_route4.png``, made by ``flow/picture.tcl`` from
 this run's final database.
+
+8 The clock pins over the slew limit
+====================================
+
+Read after the run on this run's databases, in OpenROAD sessions of the
+flow's libraries and functional constraints, one corner a session: the
+final database with its SPEF at TT and SS, and the routed database before
+the ECO (``5_3_route.odb``) with a SPEF extracted again from it by
+``flow/extract.tcl``.
+
+Sign-off's 16 pins over 60 ps at TT sit behind three leaf buffers, all
+BUFx12f in the final database:
+
+=================================================  =====  ======  ======  ==========
+Driver                                             Pins   Pin TT  Out TT  Before ECO
+=================================================  =====  ======  ======  ==========
+``clkbuf_leaf_7_g_lane[1].u_ingress.cell_clk``     6      92.6    14.9    BUFx8, 105.1 ps at SS (47.9 out)
+``clkbuf_leaf_22_u_spine_return.data_clk``         9      74.1    26.2    BUFx8, 91.1 ps at SS (58.0 out)
+``clkbuf_leaf_20_u_spine_command.data_clk``        1      60.3    36.6    BUFx8, 85.0 ps at SS (73.4 out)
+=================================================  =====  ======  ======  ==========
+
+(Slews in ps; "Out" is the driver's own output slew.) Before the ECO, 47
+pins read over the ECO's 72 ps target at SS, behind five BUFx8 leaf
+buffers, and the ECO sized all five up to BUFx12f. That brought the pins
+of ``leaf_20`` to 70.7 ps at SS, but the far pins of ``leaf_7`` only from
+105.1 to 97.0 ps, and those of ``leaf_22`` from 91.1 to 79.3 ps: their slew
+is mostly the wire's. ``leaf_7``'s net runs from its driver at (192.1,
+44.8) um to six registers at about (198, 101) um, 55 um north; the tree's
+balance step had moved the cluster's other registers behind two delay
+chains that start beside the driver. At TT, the wire-bound pins read 5%
+less than at SS, the driver-bound ones 15% less, so a target of 72 ps at
+SS lets a wire-bound pin through at 68 ps at TT.
+
+What the flow now does (not yet in a full run): the ECO mends the clock
+before its timing repair; a net whose slowest pin reads more than half the
+target above its driver's output gets a buffer of the driver's size at the
+centre of its pins over the target (two buffers for more than twelve
+pins); other drivers are sized up one step; the slice's target is 66 ps at
+SS, and a second ECO round runs where the first leaves a miss.
+
+9 Flat hold at the tiles' inputs
+================================
+
+``check-flat`` failed on hold at FF at ``u_tile_nw/wr_data_q[356]_reg/D``
+(-4.2 ps), where the slice's own timing on the tile's view reads +11.7 ps at
+``u_tile_nw/wr_data[356]``. Read after the run in OpenSTA, on sign-off's
+netlists and FF SPEF of both levels, for the 1,036 ``wr_data`` bits whose
+hold slack at the slice is under 30 ps:
+
+- Flat slack minus the slice's slack: median -2.6 ps, worst -16.3 ps.
+  The worst bits are all in ``u_tile_nw`` (-15.7 to -16.3 ps); the same bit
+  reads -2.4 to -4.3 ps in the other tiles. Three bits miss in flat
+  timing, 55 are under 5 ps.
+- The tile's fast view gives every input a single hold figure
+  (``wr_data[356]``: 167.5 ps rising, 179.0 ps falling) and its clock tree a
+  single latency (133.2 ps), taken with an ideal edge at the clock pin and
+  at each input.
+- In the slice, one BUFx12f at the spine's centre drives the clock pins
+  of both tiles of a row, and the pins read 88.8 ps (west tiles) and
+  69.2 to 69.4 ps (east tiles) of slew at FF. In flat timing the clock
+  reaches ``u_tile_nw``'s first clock buffer 48.4 ps after that driver, at
+  144.9 ps of slew, and one of the tile's own clock nets
+  (``clkbuf_2_3_0_input_data_clk`` to ``clkbuf_leaf_4_input_data_clk``)
+  adds 44.5 ps of wire. For ``wr_data[239]``, the flat capture is 33.0 ps
+  later than the view's hold figure gives, and the data 17.2 ps later.
+- The data side differs by tile: ``u_tile_nw``'s inputs are driven by hold
+  buffers beside the pins (11.9 ps of slew), whose edge passes the tile's
+  input buffer fast; ``u_tile_sw``'s by an INVx1 at 87.3 ps, whose slow edge
+  passes it slower and makes up most of the clock's difference.
+
+What the flow now does (not yet in a full run): each tile's clock pin gets
+a driver of its own 2 um beside it (``flow/clock_blocks.tcl``), which
+shortens the slice's part of the tile's clock wire. The tile's own part
+(its pin to its first clock buffer) and the scalar view stay as they are,
+so this is expected to narrow the difference, not to remove it.

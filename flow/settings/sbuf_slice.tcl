@@ -201,13 +201,26 @@ set chain_hold_passes      2
 # 0.2 ps of the flow (runs/tile-route-4), and at 10 ps the slice's ECO
 # added 2,956 hold cells (runs/slice-route-2)
 set eco_hold_margin        5
-# One ECO round at the slice, whose main route took 2.5 hours at 6 threads
-# (runs/slice-route-1)
-set eco_rounds             1
+# Two ECO rounds at the slice; the second runs only where the first leaves
+# a miss after its route. With one round, slice-route-4 kept an input path
+# at -4.0 ps after the ECO's route, and two clock nets whose drivers the ECO
+# had sized up still held pins over the slew limit (runs/slice-route-4,
+# section 8). In slice-eco-1 the first round's route left a scan output
+# path at -6.4 ps and 8 clock pins over the limit, which its second round
+# repaired before its route. An ECO route there took 51 minutes at 14
+# threads.
+set eco_rounds             2
 # Clock slew target at SS for the ECO. The six clock pins over sign-off's
 # 60 ps at TT in slice-route-2 read 75.4 to 92.4 ps at SS, and the next one
-# 73.9 ps.
-set eco_clock_slew         72
+# 73.9 ps. On slice-route-4, a pin at 60.3 ps at TT read 70.7 ps at SS
+# behind its driver, and pins at 63.4 to 74.1 ps at TT read 69.7 to 79.3 ps
+# along their wire (runs/slice-route-4, section 8), so the target is 66 ps.
+set eco_clock_slew         66
+# Setup margin of the ECO's repair: on slice-route-4 the repair left an
+# input path at +3.5 ps, which read -4.0 ps after the ECO's route and
+# -5.1 ps at sign-off. At 12 ps, those paths read +9.9 ps and more after
+# the route in slice-eco-1.
+set eco_setup_margin       12
 set hold_cells             {HB*xp67_ASAP7_75t_L}
 set late_clock_macros      {}
 set clock_tree_options     {-no_insertion_delay}
