@@ -150,10 +150,16 @@ proc balance_registers {clock cell step percentile} {
   return $mean
 }
 
-# Blocks whose clock pins share a row get one driver between them. A trunk
-# of buffers climbs the spine from the clock port to each row, and each
-# driver is fed from the trunk through as many delay buffers as bring its
-# pins to the registers' mean less the block's insertion delay.
+# Each block's clock pin gets a driver of its own beside it, fed from a
+# trunk of buffers that climbs the spine from the clock port to each row of
+# pins; each driver is fed from the trunk through as many delay buffers as
+# bring its pin to the registers' mean less the block's insertion delay.
+# A block's timing view holds its clock tree as one figure, taken with an
+# ideal edge at its clock pin. With one driver at the spine's centre for
+# both blocks of a row, the west tiles' pins read 89 ps of slew at FF, and
+# flat timing found hold at a north-west tile's input registers 15.9 ps
+# worse than the slice's own timing on the view (runs/slice-route-4,
+# section 9).
 proc drive_block_clocks {taken mean trunk_cell driver_cell delay_cell step} {
   set block [ord::get_db_block]
   set insertions [block_insertion]
@@ -168,36 +174,42 @@ proc drive_block_clocks {taken mean trunk_cell driver_cell delay_cell step} {
   set x_spine [lindex [centre [concat {*}[dict values $rows]]] 0]
   set trunk_x [expr {[[[lindex [$root getBTerms] 0] getBBox] xCenter] / $::dbu}]
   set trunk_y 4.0
+  set driver_width [expr {[[[ord::get_db] findMaster $driver_cell] getWidth] / double($::dbu)}]
 
   set feed $root
   set drivers {}
   set count 0
+  set row 0
   foreach y [lsort -integer [dict keys $rows]] {
-    set pins [dict get $rows $y]
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clktrunk_$count]
-    set trunk_net [odb::dbNet_create $block clktrunk_net_$count]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clktrunk_$row]
+    set trunk_net [odb::dbNet_create $block clktrunk_net_$row]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $feed
     [$trunk findITerm Y] connect $trunk_net
     $trunk setLocation [expr {round($trunk_x * $::dbu)}] [expr {round($trunk_y * $::dbu)}]
     $trunk setPlacementStatus PLACED
 
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] clkblock_$count]
-    set driver_net [odb::dbNet_create $block clkblock_net_$count]
-    $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $trunk_net
-    [$driver findITerm Y] connect $driver_net
-    foreach iterm $pins {
+    # A driver stands 2 um off its pin, on the spine's side
+    foreach iterm [dict get $rows $y] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set pin_x [expr {double($pin_x) / $::dbu}]
+      set x [expr {$pin_x < $x_spine ? $pin_x + 2.0 : $pin_x - 2.0 - $driver_width}]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] clkblock_$count]
+      set driver_net [odb::dbNet_create $block clkblock_net_$count]
+      $driver_net setSigType CLOCK
+      [$driver findITerm A] connect $trunk_net
+      [$driver findITerm Y] connect $driver_net
       $iterm connect $driver_net
+      $driver setLocation [expr {round($x * $::dbu)}] $pin_y
+      $driver setPlacementStatus PLACED
+      lappend drivers $driver [list $iterm]
+      incr count
     }
-    $driver setLocation [expr {round($x_spine * $::dbu)}] $y
-    $driver setPlacementStatus PLACED
-    lappend drivers $driver $pins
 
     set feed $trunk_net
     set trunk_x $x_spine
     set trunk_y [expr {double($y) / $::dbu}]
-    incr count
+    incr row
   }
 
   foreach {iterm net} $taken {

@@ -255,6 +255,30 @@ if {[info exists block_clock_cells]} {
     $clock_balance_buffer $clock_balance_step
 }
 
+# A hardened block's clock port drives one buffer beside it, which drives
+# the tree. The tile's port drove its tree's root buffer 78 um away and the
+# tile's view gave the pin 23.3 fF; the view holds the tree as one latency
+# taken with an ideal edge at the pin, and flat timing found the capture
+# clock of a tile's input registers up to 33 ps later than the view gives,
+# behind the slice's driver and that wire (runs/slice-route-4, section 9).
+if {[info exists clock_entry_buffer]} {
+  set die [$block getDieArea]
+  set inset [expr {4.0 * $::dbu}]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_name $port]]
+      if {$bterm eq "NULL"} continue
+      set box [$bterm getBBox]
+      set x [expr {min(max([$box xCenter], [$die xMin] + $inset), [$die xMax] - $inset) / double($::dbu)}]
+      set y [expr {min(max([$box yCenter], [$die yMin] + $inset), [$die yMax] - $inset) / double($::dbu)}]
+      insert_buffer -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_cell [lindex [get_lib_cells */$clock_entry_buffer] 0] \
+        -location [list $x $y] -buffer_name clkentry -net_name clkentry_net
+      puts [format "Clock entry: %s drives a %s at %.1f %.1f" [get_name $port] $clock_entry_buffer $x $y]
+    }
+  }
+}
+
 # Tree buffers that land over an SRAM may need to travel past the default
 # displacement to the nearest row.
 set_propagated_clock [all_clocks]

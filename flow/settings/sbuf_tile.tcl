@@ -127,6 +127,9 @@ set port_buffers             1
 
 set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer      BUFx24_ASAP7_75t_L
+# The clock port drives one buffer beside it (cts.tcl), so that the
+# slice's timing on the tile's view sees a buffer's input at the pin
+set clock_entry_buffer     BUFx24_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 50
 set hold_margin            8
