@@ -369,6 +369,39 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 115,460 (78%)
+   * - slice-eco-1
+     - sbuf_slice
+     - 0d9d914's ECO on slice-route-4's routed database (scratch build, 6
+       threads)
+     - ECO round 1 routed; round 2 repaired, its route stopped for memory
+     - -6.4 (flow, after round 1; scan output path)
+     - -6.4
+     - +0.3 ps (flow, after round 1)
+     - 0
+     - 0 (router, round 1)
+     - 115,445 (78%)
+   * - tile-cts-2
+     - sbuf_tile
+     - 9a00514's clock-tree stage on tile-route-7's placed database
+       (scratch build, 2 threads)
+     - Clock tree and repair, with a buffer at the clock port
+     - +6.6 (estimated)
+     - 0
+     - +5.5 ps (estimated)
+     - not routed
+     - not routed
+     - not read
+   * - slice-cts-3
+     - sbuf_slice
+     - 9a00514's clock-tree stage on slice-route-4's placed database
+       (scratch build, 3 threads)
+     - Clock tree and block drivers; stopped during repair for memory
+     - not read
+     - not read
+     - not judged
+     - not routed
+     - not routed
+     - not read
 
 Records:
 
@@ -393,3 +426,6 @@ Records:
 - `slice-route-3 <slice-route-3.rst>`_
 - `tile-route-7 <tile-route-7.rst>`_
 - `slice-route-4 <slice-route-4.rst>`_
+- `slice-eco-1 <slice-eco-1.rst>`_
+- `tile-cts-2 <tile-cts-2.rst>`_
+- `slice-cts-3 <slice-cts-3.rst>`_
