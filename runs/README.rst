@@ -369,6 +369,16 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 115,460 (78%)
+   * - tile-route-8
+     - sbuf_tile
+     - 4aa994c (``make signoff`` from a clean checkout, 14 threads)
+     - Three ECO rounds, fill, GDS and views; full sign-off: PASS
+     - +4.9 (sign-off; the flow read +5.3)
+     - 0
+     - +7.2 ps (sign-off)
+     - 0
+     - 0 (router); sign-off routing and drc pass
+     - 14,491 (56%)
    * - slice-eco-1
      - sbuf_slice
      - 0d9d914's ECO on slice-route-4's routed database (scratch build, 6
@@ -426,6 +436,7 @@ Records:
 - `slice-route-3 <slice-route-3.rst>`_
 - `tile-route-7 <tile-route-7.rst>`_
 - `slice-route-4 <slice-route-4.rst>`_
+- `tile-route-8 <tile-route-8.rst>`_
 - `slice-eco-1 <slice-eco-1.rst>`_
 - `tile-cts-2 <tile-cts-2.rst>`_
 - `slice-cts-3 <slice-cts-3.rst>`_
