@@ -145,4 +145,4 @@ Wire                       532,845 um, 388,304 vias
 
 ``runs/images/sbuf_tile_route8.png``, made by ``flow/picture.tcl`` from
 this run's final database (the command of ``make tile-picture``, run by
-hand in the clone after the run).
+hand in the clone while the slice was built).
