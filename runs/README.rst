@@ -379,6 +379,18 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 14,491 (56%)
+   * - slice-route-5
+     - sbuf_slice
+     - 4aa994c (``make signoff`` from a clean checkout, 14 threads, tile
+       views of tile-route-8)
+     - ECO (one round, three route sessions), fill, GDS; sign-off stopped
+       after a few minutes
+     - -6.9 (flow, after the ECO; -80.6 before it)
+     - -14.3
+     - +4.1 ps (flow, after the ECO)
+     - 0
+     - 0 (router)
+     - 115,494 (78%)
    * - slice-eco-1
      - sbuf_slice
      - 0d9d914's ECO on slice-route-4's routed database (scratch build, 6
@@ -437,6 +449,7 @@ Records:
 - `tile-route-7 <tile-route-7.rst>`_
 - `slice-route-4 <slice-route-4.rst>`_
 - `tile-route-8 <tile-route-8.rst>`_
+- `slice-route-5 <slice-route-5.rst>`_
 - `slice-eco-1 <slice-eco-1.rst>`_
 - `tile-cts-2 <tile-cts-2.rst>`_
 - `slice-cts-3 <slice-cts-3.rst>`_

@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile after its two ECO rounds, with fill, from `make signoff` on a clean checkout (tile-route-7, 8d4fe9b)](runs/images/sbuf_tile_route7.png)
+![Routed bank tile after its three ECO rounds, with fill, from `make signoff` on a clean checkout (tile-route-8, 4aa994c)](runs/images/sbuf_tile_route8.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -19,64 +19,91 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below).
+The tile is signed off; the slice is not. The RTL is frozen (see below).
 
-`make signoff` ran once from a clean checkout: commit 8d4fe9b, cloned with
-an empty build folder, `make signoff THREADS=14`, from 20:30 UTC on
-2026-12-25 to 01:25 (tile about 1.5 hours, slice about 2.5 hours, then
-the slice's sign-off and the own checks in 50 minutes). It built both levels to GDS, ran `signoff` at each level
-in both modes and the project's own checks, and failed, as it must while
-any check is open. Its runs are recorded as tile-route-7 and
-slice-route-4, whose figures are those below.
+`make signoff` has run twice, each time on a clean clone with an empty
+build folder, at `THREADS=14`:
 
-The tile (tile-route-7) passes every sign-off check but one. Setup is
-+4.2 ps and hold +4.3 ps at sign-off in every mode and corner; DRC, LVS,
-IR drop (0.44%), gate-level simulation, clocks and mutants pass. Routing is
-open at 3 M5 spacing markers, where nets that the ECO's second round routed
-sit 24 nm from an SRAM clock climb's 120 nm wire, which the router does not
-report. A scratch probe rerouted those nets with the climbs and passed
-sign-off's routing check; the ECO now finds such nets itself and takes
-them up in its next round (flow/ndr_spacing.py, 1ea534b), which no build
-has run yet. In `make signoff`, the tile's sign-off read FAIL, since the
-pending row of the tile's slack had nothing left to hold and the clone
-stood where sign-off finds no locked limits; run again after the row was
-removed, from a checkout beside the locked limits, it reads OPEN with 26
-checks passed (runs/tile-route-7, section 3).
+- commit 8d4fe9b, from 20:30 UTC on 2026-12-25, 4 hours 55 minutes: runs
+  tile-route-7 and slice-route-4. It failed on both sign-offs, check-scan
+  and check-flat.
+- commit 4aa994c, from 01:53 UTC on 2026-12-26: runs tile-route-8 and
+  slice-route-5. The tile's part finished and its sign-off passes. The
+  slice reached GDS: its ECO route needed three sessions, the first two
+  stopped at DRT-1231 on scan inputs of flip-flops beside the ECO's new
+  cells, and after it the flow read setup -6.9 ps at three input paths
+  into the read command and hold +4.1 ps. The run was stopped by hand six
+  minutes into the slice's sign-off, when this session's time for runs ran
+  out; by then slack was open at setup -8.2 ps (SS, `rd0_valid` to
+  `u_read_cmd.p_valid[1]_reg`, 5 endpoints) with hold passing, and 15
+  other checks had passed (runs/slice-route-5, section 3). The slice's
+  figures below remain slice-route-4's.
 
-The slice (slice-route-4) routed to 0 violations after 8 passes with no
-global-route overflow, and its ECO routed to 0 violations in its second
-session (the first stopped at DRT-1231 on a scan enable pin). Its sign-off
-passed 25 checks, routing, DRC (no judged marker on 308 of 1,540 windows),
-LVS, IR drop (1.85% on VSS, 1.55% on VDD, against 2.5%), electrical,
-equivalence, gate-level simulation, bench, coverage and mutants among them,
-with hold +0.4 ps at every corner and power 289.2 mW. Open: setup -5.1 ps
-at one input path (`rd3_valid` to the read command's `busy[3]` register)
-at SS, clock slew 92.6 ps at TT against 60 on 16 of 15,947 clock pins, and
-levels, since the tile's run is open. Its verdict read FAIL because two
-pending rows (electrical, record) had nothing left to hold; they are
-removed. The input paths into the read command lose about 57 ps to the
-clock's derates: their delays count from the tree's mean arrival at the
-late derate, while the register captures at its early arrival, on a tree
-of about 570 ps (runs/slice-route-4, section 6). On slice-route-3's layout,
-where this was read, the register on such a path is clocked within 6 ps of
-the mean; the README said 70 to 80 ps early before this run, which was
-wrong.
+The tile (tile-route-8) reads SIGNOFF PASS with 27 checks passed: setup
++4.9 ps and hold +7.2 ps in every mode and corner, routing with no marker,
+DRC, LVS, IR drop (0.44% against 0.5%), clocks, electrical, gate-level
+simulation, bench, coverage and mutants. The 3 M5 spacing markers beside
+an SRAM clock climb that tile-route-7's sign-off found are gone: the ECO
+route now finds nets closer to a wide rule wire than the rule's spacing
+(flow/ndr_spacing.py), found the same 3 after round 2, and round 3 took
+them up with the climbs and routed them clear. In `make signoff` the
+tile's sign-off read FAIL only because the pending row of its routing had
+nothing left to hold; with the row removed in the clone (and in main), the
+same command on the same folder read PASS (runs/tile-route-8, section 3).
 
-The project's own checks in that run: the four-state simulation and all 13
-metrics pass (IR sum 2.29% against 3%, SLVT 0.2% and 0.3%); flat timing
-fails at func SS setup (-26.2 ps, the same input paths) and func FF hold
-(-4.2 ps on a path from the slice into a tile), and passes in shift mode;
-scan shift failed on one of the slice's 51 chains, which lost a stage to a
-race of the zero-delay simulation where a capture clock passes six more
-cells than its launch clock and data path, while sign-off's hold passes.
-The check's cell models now give flip-flop outputs 10 ps after the clock
-(3b1675a); with them, all 57 chains of that run's layouts shift and both
-bad inputs still fail. `make signoff` failed on the two sign-offs,
-check-scan and check-flat (runs/slice-route-4, section 4).
+The slice (slice-route-4, 8d4fe9b) routed to 0 violations with no
+global-route overflow, and its sign-off passed 25 checks: routing, DRC (no
+judged marker on 308 of 1,540 windows), LVS, IR drop (1.85% on VSS, 1.55%
+on VDD, against 2.5%), electrical, equivalence, gate-level simulation,
+bench, coverage and mutants among them, with hold +0.4 ps at every corner
+and power 289.2 mW. Open: setup -5.1 ps at one input path (`rd3_valid` to
+the read command's `busy[3]` register) at SS, where the clock's 5% derates
+on a tree of about 570 ps take about 57 ps from every input path
+(runs/slice-route-4, section 6); clock slew 92.6 ps at TT against 60 on 16
+of 15,947 clock pins, whose slew is mostly their wires', so that sizing
+their drivers up did not reach it (section 8); and levels, whose reason,
+the tile's open routing, is gone, while the slice's levels check has not
+run against tile-route-8. slice-route-5 (4aa994c) routed again to
+0 violations after 9 passes and read setup -80.6 ps and hold -17.8 ps on
+the extracted route before its ECO, and setup -6.9 ps and hold +4.1 ps
+after it, with the ECO of 4aa994c (3 ps setup margin, one round).
+
+The project's own checks, from the first run: the four-state simulation
+and all 13 metrics pass (IR sum 2.29% against 3%, SLVT 0.2% and 0.3%);
+flat timing fails at func SS setup (-26.2 ps, the same input paths) and
+func FF hold (-4.2 ps on a path from the slice into a tile, section 9),
+and passes in shift mode; scan shift failed on one of the slice's 51
+chains, a race of the zero-delay simulation, which the check's models no
+longer have (3b1675a; with them all 57 chains of that run's layouts shift
+and both bad inputs still fail). None of them ran in the second run.
+
+Since 4aa994c, and not yet in a full run:
+
+- The ECO mends the clock before its timing repair: a clock net whose
+  slowest pin is mostly the wire's slew gets a buffer at the centre of
+  its pins over the target, other drivers are sized up, and the slice's
+  target is 66 ps at SS. Its setup margin is the level's (12 ps at the
+  slice), and the slice runs a second round where the first leaves a miss
+  (0d9d914). On slice-route-4's route (runs/slice-eco-1), round 1 took
+  the input paths that missed by 5.1 ps to +9.9 ps after its route, and
+  the far pins of the worst clock net from 92.6 ps to under 40 ps at TT;
+  it left a scan output path at -6.4 ps and 8 clock pins over 60 ps,
+  which round 2 repaired before a route that was stopped when the
+  machine's memory ran out beside `make signoff`.
+- The tile's clock port drives one buffer beside it, and each tile's clock
+  pin in the slice gets a driver of its own beside it (9a00514). Flat
+  timing read hold up to 15.9 ps worse than the slice's timing on the
+  tile's view at a north-west tile's inputs: the view holds the tile's
+  clock tree as one figure taken with an ideal edge at the pin, while the
+  slice drove both tiles of a row from the spine's centre (88.8 ps of slew
+  at the west pins, FF) and the tile's port drove a root buffer 78 um
+  away (runs/slice-route-4, section 9). Both clock-tree stages ran on the
+  placed databases (tile-cts-2, slice-cts-3); neither has been routed, and
+  their effect on flat timing is not known.
 
 Every open item stands in [signoff/pending](signoff/pending). The figures
 below come from the runs named, recorded in [runs/](runs/README.rst), and
-from commit 8d4fe9b or earlier unless a row says otherwise.
+from commit 8d4fe9b or earlier unless a row names 4aa994c.
 
 ![Slice on tile-route-7's views after its ECO, with fill, from `make signoff` on a clean checkout (slice-route-4, 8d4fe9b)](runs/images/sbuf_slice_route4.png)
 
@@ -96,14 +123,15 @@ from commit 8d4fe9b or earlier unless a row says otherwise.
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
-| Tile setup / hold, sign-off                    | met               | +4.2 ps / +4.3 ps, every mode and corner | sign-off, tile-route-7 (8d4fe9b, `make signoff`) |
-| Tile slew limit, sign-off                      | none over         | none over, worst 310 ps (SS) against 320 | sign-off, tile-route-7 (8d4fe9b) |
-| Tile routing / DRC / LVS, sign-off             | no violation      | 3 markers (M5 spacing beside an SRAM clock climb) / pass (57 of 285 windows) / pass | sign-off, tile-route-7 (8d4fe9b) |
-| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.8 mW                    | sign-off, tile-route-7 (8d4fe9b) |
-| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.5 ps / 53.7 ps / 27.6 ps        | sign-off, tile-route-7 (8d4fe9b) |
+| Tile sign-off verdict                          | SIGNOFF PASS      | SIGNOFF PASS, 27 checks passed     | sign-off, tile-route-8 (4aa994c, `make signoff`) |
+| Tile setup / hold, sign-off                    | met               | +4.9 ps / +7.2 ps, every mode and corner | sign-off, tile-route-8 (4aa994c, `make signoff`) |
+| Tile slew limit, sign-off                      | none over         | none over, worst 310 ps (SS) against 320 | sign-off, tile-route-8 (4aa994c) |
+| Tile routing / DRC / LVS, sign-off             | no violation      | pass, no marker / pass (57 of 285 windows) / pass | sign-off, tile-route-8 (4aa994c) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.8 mW                    | sign-off, tile-route-8 (4aa994c) |
+| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.4 ps / 53.7 ps / 27.1 ps        | sign-off, tile-route-8 (4aa994c) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
-| Tile from a clean checkout: global route / detailed route | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-7 (8d4fe9b) |
-| Tile after the ECO (flow, extracted)           | met, no violation | setup +5.3 ps, hold +6.5 ps, no slew miss / 0 router markers after 2 rounds | tile-route-7 (8d4fe9b) |
+| Tile from a clean checkout: global route / detailed route | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-7 (8d4fe9b), tile-route-8 (4aa994c), the same |
+| Tile after the ECO (flow, extracted)           | met, no violation | setup +5.3 ps, hold +7.9 ps, no slew miss / 0 router markers and no net too close to a climb after 3 rounds | tile-route-8 (4aa994c) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
 | Slice setup after the tree and chain order (estimated) | met       | +0.5 ps, hold +6.2 ps, 4,490 hold cells | slice-route-4 (8d4fe9b) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
@@ -125,23 +153,26 @@ full RTL, the testbench with its ten runs, the constraints by mode, the
 sign-off configuration, both levels' flows through GDS (the tile's views
 too), run by `make signoff` from a clean checkout, the tile's SRAM clocks
 with a repeater at each channel's top, fed by a foot buffer aimed on the
-global route, the ECO stage with its patches kept and a session for each
-route attempt, the slice's clock trees, grid and scan chains ordered by
-clock-tree leaf, the spine foot's overflow (design-review finding 9), and
-the project's own checks (four-state reset simulation, scan shift, flat
-timing, and the SLVT, utilization, channel, skew and IR-sum metrics), each
-seen to fail on a bad input. At sign-off, the tile's slack, electrical,
-DRC, LVS and IR drop pass, and the slice's hold, electrical, routing, DRC,
-LVS and IR drop.
+global route, the ECO stage with its patches kept, a session for each
+route attempt and a check of the spacing beside wide rule wires, the
+slice's clock trees, grid and scan chains ordered by clock-tree leaf, the
+spine foot's overflow (design-review finding 9), and the project's own
+checks (four-state reset simulation, scan shift, flat timing, and the
+SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
+a bad input. The tile is signed off (SIGNOFF PASS, tile-route-8). At
+sign-off the slice's hold, electrical, routing, DRC, LVS and IR drop pass
+(slice-route-4).
 
-Open: the tile's 3 M5 spacing markers beside an SRAM clock climb (the ECO's
-fix, 1ea534b, has not run in a build); the slice's setup at one input path
-(-5.1 ps at sign-off, -26.2 ps flat), where the clock's derates on a
-570 ps tree take about 57 ps from every input path; the slice's clock slew
-on 16 pins; levels at the slice, which follows from the tile; and the own
-checks listed in signoff/pending. The flow's own drop stage (`make
-slice-ir`) reads the grid with the platform's resistances and read 2.3% on
-the old grid where sign-off read 7.75%, so it does not predict sign-off.
+Open: the slice's setup at one input path (-5.1 ps at sign-off, -26.2 ps
+flat) and clock slew on 16 pins, whose ECO fixes (0d9d914) ran on
+slice-route-4's route in slice-eco-1 only; flat hold at the tiles' inputs
+(-4.2 ps), whose clock-tree fixes (9a00514) have not been routed; the
+slice's levels check against the signed-off tile; the ECO route's stops
+at DRT-1231 on scan inputs beside new cells, which cost a session each;
+a `make signoff` with all of these; and the own checks listed in
+signoff/pending. The flow's own drop stage (`make slice-ir`) reads the grid
+with the platform's resistances and read 2.3% on the old grid where
+sign-off read 7.75%, so it does not predict sign-off.
 Two tile mutants survive: a write
 enable stuck at 1 in the bitmap's next state, which the bitmap's clock gate
 masks whenever it differs, and a clock gate's test enable stuck at 1, which
@@ -203,11 +234,14 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME in 10 minutes (570 s)
-at commit 732c0c6; later commits change only run records and this README.
+`make ci` passed on a clean clone with an empty HOME at commit 3826f8c in
+18 minutes (1,067 s), beside a slice route of `make signoff` (570 s at
+732c0c6 on an idle machine); later commits change only run records, the
+open items and this README.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
-The recorded runs used 8, except tile-route-7 and slice-route-4 (14).
+The recorded runs used 8, except tile-route-7, slice-route-4,
+tile-route-8 and slice-route-5 (14).
 tile-route-7's stages through the detailed route repeated tile-route-6's
 figures at 8 threads to the digit; whether every stage repeats across
 counts was not tested.
@@ -215,10 +249,10 @@ counts was not tested.
 `make signoff` runs the tile's sign-off while the slice is built, and the
 scan and four-state simulations beside the slice's sign-off; each of those
 writes its console to build/signoff-console. At 14 threads it took about
-five hours in all. Sign-off compares the locked limits only from a checkout
-placed where it finds them; from elsewhere its lock check is not
-applicable, as it was for the tile's run inside `make signoff` in
-tile-route-7.
+five hours in all on an idle machine. Sign-off compares the locked limits
+only from a checkout placed where it finds them; from elsewhere its lock
+check is not applicable, as it was for the tile's run inside `make
+signoff` in tile-route-7.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
 everything from the committed files. Make redoes a stage only when the
