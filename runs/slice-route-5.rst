@@ -84,8 +84,8 @@ timing on its extraction reads the same -6.9 ps and +4.1 ps.
 ===================
 
 ``make signoff`` started the slice's sign-off at 07:29 UTC. The run was
-stopped by hand at 07:35 UTC, when this session's time for runs ran
-out, with these checks done (as the command printed them)::
+stopped by hand at 07:35 UTC, when the time set aside for the run
+ran out, with these checks done (as the command printed them)::
 
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s

@@ -33,8 +33,8 @@ build folder, at `THREADS=14`:
   stopped at DRT-1231 on scan inputs of flip-flops beside the ECO's new
   cells, and after it the flow read setup -6.9 ps at three input paths
   into the read command and hold +4.1 ps. The run was stopped by hand six
-  minutes into the slice's sign-off, when this session's time for runs ran
-  out; by then slack was open at setup -8.2 ps (SS, `rd0_valid` to
+  minutes into the slice's sign-off, when the time set aside for
+  the run ran out; by then slack was open at setup -8.2 ps (SS, `rd0_valid` to
   `u_read_cmd.p_valid[1]_reg`, 5 endpoints) with hold passing, and 15
   other checks had passed (runs/slice-route-5, section 3). The slice's
   figures below remain slice-route-4's.
