@@ -424,6 +424,17 @@ from a clean checkout, ran at 14.
      - not routed
      - not routed
      - not read
+   * - tile-route-9
+     - sbuf_tile
+     - c7d5b5f (``make signoff`` from a clean checkout, 14 threads)
+     - Clock-port buffer, three ECO rounds, fill, GDS and views; full
+       sign-off: PASS
+     - +6.1 (sign-off; the flow read +6.1)
+     - 0
+     - +7.1 ps (sign-off)
+     - 0
+     - 0 (router); sign-off routing and drc pass
+     - 14,475 (56%)
 
 Records:
 
@@ -453,3 +464,4 @@ Records:
 - `slice-eco-1 <slice-eco-1.rst>`_
 - `tile-cts-2 <tile-cts-2.rst>`_
 - `slice-cts-3 <slice-cts-3.rst>`_
+- `tile-route-9 <tile-route-9.rst>`_

@@ -114,3 +114,73 @@ routing, DRC, LVS, IR, gate-level simulation, mutants, levels among
 them), and check-scan, check-fourstate, check-flat and check-metrics,
 did not run in this run. No picture of this
 run's slice was made.
+
+4 The rest of the sign-off, run afterwards
+==========================================
+
+On 2026-12-26 from 07:46 UTC the checks that the stopped run had not
+reached were run on this run's own layout, in the clone of 4aa994c that
+built it, each with a folder of its own and beside tile-route-9 (2 to 3
+cores)::
+
+  signoff run signoff/sbuf_slice.toml --only levels -j 2
+  signoff run signoff/sbuf_slice.toml --only clocks -j 2
+  signoff run signoff/sbuf_slice.toml --only routing,lvs,ir,drc,gatesim,mutants,rtl,sdc,constrained,exceptions,goals,faults -j 3
+
+=============  ======  ===================================================
+Check          Result  Figure
+=============  ======  ===================================================
+levels         PASS    1 of 1, against tile-route-8's sign-off (PASS)
+clocks         OPEN    14 of 16: slew 77.3 ps at TT against 60 on 2 of
+                       15,947 pins (``g_lane[1].u_ingress.cell_data[169]_reg/CLK``),
+                       func and shift
+lvs            PASS    7 of 7
+rtl            PASS    6 of 6
+routing        PASS    6 of 6, 0 router violations
+ir             PASS    2 of 2, 1.85% (12.9 mV)
+gatesim        PASS    20 of 20
+exceptions     PASS    3 of 3
+constrained    PASS    19 of 19
+sdc            PASS    23 of 23
+mutants        PASS    2 of 2, 96.7% killed (control 100%); the
+                       survivor is the synchronizer's, as in the README
+drc            PASS    3 of 3, no judged marker on 308 of 1,540 windows
+goals          ERROR   the bench's figures are missing, since ``bench``
+                       was not in this partial run; it is judged only in
+                       a full run
+faults         N/A     no fault is listed
+=============  ======  ===================================================
+
+With section 3's checks, slice-route-5 is open on slack (setup -8.2 ps)
+and clocks (2 pins at 77.3 ps TT) and passes every other check that has
+run; goals and the record were not judged. These were partial runs, so
+none is a sign-off; the slice's figures of record stay slice-route-4's.
+
+5 The ECO route's DRT-1231 stops
+================================
+
+Read on 2026-12-26 from 08:00 UTC. 4aa994c's ECO stage (extract.tcl and
+eco.tcl, 14 threads) was run again on a copy of this run's routed
+database, outside ``make``. It changed the same 688 cells and took up the
+same 5,156 neighbours and 8,341 nets, so its database is the one whose
+route stopped. The three flip-flops named by the stops were then read
+from it and from the routed database (a Python script of a session,
+not kept):
+
+- All three are ``SDFHx1_ASAP7_75t_L`` in one column at x = 188.082 um.
+  Their ``SI`` pin has an M2 shape, and its preferred access point is on
+  M2; so is ``D``'s.
+- None of them was changed or moved. The nearest changed cell (a new
+  buffer) is 1.6 um to 5 um away, so the ECO's one-micron neighbour rule
+  took none of them up.
+- ``SI``'s net kept its wires in all three. For ``data_out[321]``, its
+  ``D`` and ``SE`` nets were taken up; for ``data_out[53]``, none of its
+  own nets nor any net of the flip-flop that drives its ``SI``.
+
+The router raises DRT-1231 when it takes a net into a window of a repair
+pass and finds none of a pin's access points inside the window. These
+pins come into the third pass through their kept wires, not from the
+repair, and no rule read from the database (changed cells, neighbours,
+the instance's other nets, the driver's nets) singles them out. No fix is
+made; each stop costs the slice a route session of about 20 minutes, and
+this stays a listed weakness of the ECO stage.
