@@ -435,6 +435,18 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 14,475 (56%)
+   * - slice-route-6
+     - sbuf_slice
+     - c7d5b5f (``make signoff`` from a clean checkout, 14 threads, tile
+       views of tile-route-9)
+     - Detailed route; ECO round 1 repaired, its route in progress when
+       the run was stopped
+     - -55.7 (flow, before the ECO; +7.8 after its repair)
+     - -2,755.9 (before the ECO)
+     - +5.0 ps (flow, after the ECO's repair)
+     - 0
+     - 0 (router)
+     - 115,386 (78%, at global route)
 
 Records:
 
@@ -465,3 +477,4 @@ Records:
 - `tile-cts-2 <tile-cts-2.rst>`_
 - `slice-cts-3 <slice-cts-3.rst>`_
 - `tile-route-9 <tile-route-9.rst>`_
+- `slice-route-6 <slice-route-6.rst>`_

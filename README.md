@@ -9,7 +9,7 @@ the emptiest. The banks sit in four hardened bank tiles (`sbuf_tile`, eight
 fakeram_256x128 SRAMs each) under the top `sbuf_slice`. The design is built
 in ASAP7 and is timed at SS (0.63 V, 100 C).
 
-![Routed bank tile after its three ECO rounds, with fill, from `make signoff` on a clean checkout (tile-route-8, 4aa994c)](runs/images/sbuf_tile_route8.png)
+![Routed bank tile after its three ECO rounds, with fill, from `make signoff` on a clean checkout (tile-route-9, c7d5b5f)](runs/images/sbuf_tile_route9.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, pipeline,
 floorplan, clocking and budgets) with
@@ -21,35 +21,46 @@ found in the plan and the test or run that covers each.
 
 The tile is signed off; the slice is not. The RTL is frozen (see below).
 
-`make signoff` has run twice, each time on a clean clone with an empty
-build folder, at `THREADS=14`:
+`make signoff` has run three times, each time on a clean clone with an
+empty build folder, at `THREADS=14`:
 
 - commit 8d4fe9b, from 20:30 UTC on 2026-12-25, 4 hours 55 minutes: runs
   tile-route-7 and slice-route-4. It failed on both sign-offs, check-scan
   and check-flat.
 - commit 4aa994c, from 01:53 UTC on 2026-12-26: runs tile-route-8 and
-  slice-route-5. The tile's part finished and its sign-off passes. The
-  slice reached GDS: its ECO route needed three sessions, the first two
-  stopped at DRT-1231 on scan inputs of flip-flops beside the ECO's new
-  cells, and after it the flow read setup -6.9 ps at three input paths
-  into the read command and hold +4.1 ps. The run was stopped by hand six
-  minutes into the slice's sign-off, when the time set aside for
-  the run ran out; by then slack was open at setup -8.2 ps (SS, `rd0_valid` to
-  `u_read_cmd.p_valid[1]_reg`, 5 endpoints) with hold passing, and 15
-  other checks had passed (runs/slice-route-5, section 3). The slice's
-  figures below remain slice-route-4's.
+  slice-route-5. The tile signed off. The slice reached GDS, and the run
+  was stopped by hand six minutes into the slice's sign-off. The rest of
+  that sign-off ran afterwards on the same layout as partial runs
+  (runs/slice-route-5, section 4): levels (against tile-route-8's PASS),
+  routing, DRC, LVS, IR drop (1.85%), gate-level simulation and mutants
+  pass, and only slack (setup -8.2 ps at SS on the read command's input
+  paths) and clocks (77.3 ps at TT on 2 of 15,947 pins, against 60) are
+  open. Partial runs are no sign-off, so the slice's figures below remain
+  slice-route-4's, its one full sign-off.
+- commit c7d5b5f, from 07:46 UTC on 2026-12-26, with the ECO's clock
+  mending, its 12 ps setup margin and second round at the slice (0d9d914),
+  and the clock-port buffer and per-tile clock drivers (9a00514): runs
+  tile-route-9 and slice-route-6. The tile's part took 2 hours 20 minutes
+  and its sign-off passed inside the run, SIGNOFF PASS with 27 checks
+  (runs/tile-route-9). The slice routed to 0
+  violations after 8 passes with no global-route overflow; its ECO's
+  first round repaired setup to +7.8 ps and hold to +5.0 ps before its
+  route, whose first session stopped at DRT-1231 (runs/slice-route-6).
+  The run was stopped by hand in the slice's ECO stage, to land within
+  the working time; the slice's sign-off and the own checks did not run
+  in it. Run again on the same build folder, it resumes at that stage.
 
-The tile (tile-route-8) reads SIGNOFF PASS with 27 checks passed: setup
-+4.9 ps and hold +7.2 ps in every mode and corner, routing with no marker,
-DRC, LVS, IR drop (0.44% against 0.5%), clocks, electrical, gate-level
-simulation, bench, coverage and mutants. The 3 M5 spacing markers beside
-an SRAM clock climb that tile-route-7's sign-off found are gone: the ECO
-route now finds nets closer to a wide rule wire than the rule's spacing
-(flow/ndr_spacing.py), found the same 3 after round 2, and round 3 took
-them up with the climbs and routed them clear. In `make signoff` the
-tile's sign-off read FAIL only because the pending row of its routing had
-nothing left to hold; with the row removed in the clone (and in main), the
-same command on the same folder read PASS (runs/tile-route-8, section 3).
+The tile (tile-route-9, c7d5b5f) reads SIGNOFF PASS with 27 checks
+passed: setup +6.1 ps and hold +7.1 ps in every mode and corner, routing
+with no marker, DRC, LVS, IR drop (0.44% against 0.5%), clocks,
+electrical, gate-level simulation, bench, coverage and mutants. The
+buffer at its clock port takes the pin from 23.5 fF to 3.2 fF in the
+fast view and the latency from 277.2 to 267.0 ps. Its ECO needed three
+rounds again: the first round's route stopped once at DRT-1231 (on a scan
+enable pin) and ended with 2 markers and 3 slew misses, the second
+reached 0 violations with one net too close to an SRAM clock climb, and
+the third routed that net clear. tile-route-8 (4aa994c) had signed off
+too, after a stale pending row was removed.
 
 The slice (slice-route-4, 8d4fe9b) routed to 0 violations with no
 global-route overflow, and its sign-off passed 25 checks: routing, DRC (no
@@ -61,12 +72,9 @@ the read command's `busy[3]` register) at SS, where the clock's 5% derates
 on a tree of about 570 ps take about 57 ps from every input path
 (runs/slice-route-4, section 6); clock slew 92.6 ps at TT against 60 on 16
 of 15,947 clock pins, whose slew is mostly their wires', so that sizing
-their drivers up did not reach it (section 8); and levels, whose reason,
-the tile's open routing, is gone, while the slice's levels check has not
-run against tile-route-8. slice-route-5 (4aa994c) routed again to
-0 violations after 9 passes and read setup -80.6 ps and hold -17.8 ps on
-the extracted route before its ECO, and setup -6.9 ps and hold +4.1 ps
-after it, with the ECO of 4aa994c (3 ps setup margin, one round).
+their drivers up did not reach it (section 8). The slice's levels check
+passes against tile-route-8 on slice-route-5's layout; it has not run
+against tile-route-9.
 
 The project's own checks, from the first run: the four-state simulation
 and all 13 metrics pass (IR sum 2.29% against 3%, SLVT 0.2% and 0.3%);
@@ -75,35 +83,20 @@ func FF hold (-4.2 ps on a path from the slice into a tile, section 9),
 and passes in shift mode; scan shift failed on one of the slice's 51
 chains, a race of the zero-delay simulation, which the check's models no
 longer have (3b1675a; with them all 57 chains of that run's layouts shift
-and both bad inputs still fail). None of them ran in the second run.
+and both bad inputs still fail). None of them has run in a later
+`make signoff`: each runs after the slice's sign-off.
 
-Since 4aa994c, and not yet in a full run:
-
-- The ECO mends the clock before its timing repair: a clock net whose
-  slowest pin is mostly the wire's slew gets a buffer at the centre of
-  its pins over the target, other drivers are sized up, and the slice's
-  target is 66 ps at SS. Its setup margin is the level's (12 ps at the
-  slice), and the slice runs a second round where the first leaves a miss
-  (0d9d914). On slice-route-4's route (runs/slice-eco-1), round 1 took
-  the input paths that missed by 5.1 ps to +9.9 ps after its route, and
-  the far pins of the worst clock net from 92.6 ps to under 40 ps at TT;
-  it left a scan output path at -6.4 ps and 8 clock pins over 60 ps,
-  which round 2 repaired before a route that was stopped when the
-  machine's memory ran out beside `make signoff`.
-- The tile's clock port drives one buffer beside it, and each tile's clock
-  pin in the slice gets a driver of its own beside it (9a00514). Flat
-  timing read hold up to 15.9 ps worse than the slice's timing on the
-  tile's view at a north-west tile's inputs: the view holds the tile's
-  clock tree as one figure taken with an ideal edge at the pin, while the
-  slice drove both tiles of a row from the spine's centre (88.8 ps of slew
-  at the west pins, FF) and the tile's port drove a root buffer 78 um
-  away (runs/slice-route-4, section 9). Both clock-tree stages ran on the
-  placed databases (tile-cts-2, slice-cts-3); neither has been routed, and
-  their effect on flat timing is not known.
+The ECO route stopped at DRT-1231 in each slice build since slice-route-3
+and once in tile-route-9, each stop costing a route session (about 20
+minutes at the slice). In slice-route-5
+the three pins were scan inputs of flip-flops that no repair touched, 1.6
+to 5 um from the nearest changed cell, with their nets' wires kept; no
+rule read from the database singles such pins out in advance
+(runs/slice-route-5, section 5), so this stays a weakness of the ECO stage.
 
 Every open item stands in [signoff/pending](signoff/pending). The figures
-below come from the runs named, recorded in [runs/](runs/README.rst), and
-from commit 8d4fe9b or earlier unless a row names 4aa994c.
+below come from the runs named, recorded in [runs/](runs/README.rst), at
+the commit that each row names.
 
 ![Slice on tile-route-7's views after its ECO, with fill, from `make signoff` on a clean checkout (slice-route-4, 8d4fe9b)](runs/images/sbuf_slice_route4.png)
 
@@ -123,19 +116,20 @@ from commit 8d4fe9b or earlier unless a row names 4aa994c.
 | Tile setup, extracted (SS), second route       | met               | +5.0 ps                            | tile-route-2 (4b45fcb)    |
 | Tile hold, extracted (FF), second route        | met               | -68.6 ps at SRAM inputs            | tile-route-2 (4b45fcb)    |
 | Tile setup / hold, extracted, before the ECO   | met               | -20.4 ps / -5.7 ps                 | tile-route-3 (a1b8b07)    |
-| Tile sign-off verdict                          | SIGNOFF PASS      | SIGNOFF PASS, 27 checks passed     | sign-off, tile-route-8 (4aa994c, `make signoff`) |
-| Tile setup / hold, sign-off                    | met               | +4.9 ps / +7.2 ps, every mode and corner | sign-off, tile-route-8 (4aa994c, `make signoff`) |
-| Tile slew limit, sign-off                      | none over         | none over, worst 310 ps (SS) against 320 | sign-off, tile-route-8 (4aa994c) |
-| Tile routing / DRC / LVS, sign-off             | no violation      | pass, no marker / pass (57 of 285 windows) / pass | sign-off, tile-route-8 (4aa994c) |
-| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.8 mW                    | sign-off, tile-route-8 (4aa994c) |
-| Tile clock skew / slew / port skew (sign-off)  | see specification | 59.4 ps / 53.7 ps / 27.1 ps        | sign-off, tile-route-8 (4aa994c) |
+| Tile sign-off verdict                          | SIGNOFF PASS      | SIGNOFF PASS, 27 checks passed     | sign-off, tile-route-9 (c7d5b5f, `make signoff`) |
+| Tile setup / hold, sign-off                    | met               | +6.1 ps / +7.1 ps, every mode and corner | sign-off, tile-route-9 (c7d5b5f, `make signoff`) |
+| Tile slew limit, sign-off                      | none over         | none over, worst 313 ps (SS) against 320 | sign-off, tile-route-9 (c7d5b5f) |
+| Tile routing / DRC / LVS, sign-off             | no violation      | pass, no marker / pass (57 of 285 windows) / pass | sign-off, tile-route-9 (c7d5b5f) |
+| Tile static IR drop / power (sign-off)         | at most 0.5%      | 0.44% / 61.7 mW                    | sign-off, tile-route-9 (c7d5b5f) |
+| Tile clock latency / skew / slew / port skew (sign-off) | see specification | 267.0 ps / 53.4 ps / 53.2 ps / 23.5 ps | sign-off, tile-route-9 (c7d5b5f) |
 | Tile SRAMs against registers at FF (estimated) | see specification | -5.4 to -1.3 ps (before: about +130 ps) | tile-route-3 (a1b8b07) |
-| Tile from a clean checkout: global route / detailed route | met, no violation | -57.0 ps (hold -24.9 ps), no overflow / 1 marker after 40 passes (clk pin) | tile-route-7 (8d4fe9b), tile-route-8 (4aa994c), the same |
-| Tile after the ECO (flow, extracted)           | met, no violation | setup +5.3 ps, hold +7.9 ps, no slew miss / 0 router markers and no net too close to a climb after 3 rounds | tile-route-8 (4aa994c) |
+| Tile from a clean checkout: global route / detailed route | met, no violation | no overflow / 8 markers after 40 passes, taken up by the ECO | tile-route-9 (c7d5b5f) |
+| Tile after the ECO (flow, extracted)           | met, no violation | setup +6.1 ps, hold +7.4 ps, no slew miss / 0 router markers and no net too close to a climb after 3 rounds | tile-route-9 (c7d5b5f) |
 | Tile utilization                               | 53% at floorplan  | 52.6% at floorplan, 55.7% placed   | tile-route-2 (c3cda51)    |
 | Slice setup after the tree and chain order (estimated) | met       | +0.5 ps, hold +6.2 ps, 4,490 hold cells | slice-route-4 (8d4fe9b) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
 | Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
+| Slice from a clean checkout at c7d5b5f: global route / detailed route / ECO repair | no overflow, no violation | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) / +7.8 ps, hold +5.0 ps before the ECO's route | slice-route-6 (c7d5b5f) |
 | Slice setup / hold, sign-off                   | met               | -5.1 ps (SS, one input path) / +0.4 ps (every corner) | sign-off, slice-route-4 (8d4fe9b, `make signoff`) |
 | Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-4 (8d4fe9b) |
 | Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.2 mW | sign-off, slice-route-4 (8d4fe9b) |
@@ -159,18 +153,19 @@ slice's clock trees, grid and scan chains ordered by clock-tree leaf, the
 spine foot's overflow (design-review finding 9), and the project's own
 checks (four-state reset simulation, scan shift, flat timing, and the
 SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
-a bad input. The tile is signed off (SIGNOFF PASS, tile-route-8). At
-sign-off the slice's hold, electrical, routing, DRC, LVS and IR drop pass
-(slice-route-4).
+a bad input. The tile is signed off (SIGNOFF PASS, tile-route-9, inside
+`make signoff` at c7d5b5f). At sign-off the slice's hold, electrical,
+routing, DRC, LVS and IR drop pass (slice-route-4), and on slice-route-5's
+layout levels passes too.
 
-Open: the slice's setup at one input path (-5.1 ps at sign-off, -26.2 ps
-flat) and clock slew on 16 pins, whose ECO fixes (0d9d914) ran on
-slice-route-4's route in slice-eco-1 only; flat hold at the tiles' inputs
-(-4.2 ps), whose clock-tree fixes (9a00514) have not been routed; the
-slice's levels check against the signed-off tile; the ECO route's stops
-at DRT-1231 on scan inputs beside new cells, which cost a session each;
-a `make signoff` with all of these; and the own checks listed in
-signoff/pending. The flow's own drop stage (`make slice-ir`) reads the grid
+Open: the slice's setup on the read command's input paths (-5.1 ps at
+sign-off on slice-route-4, -8.2 ps on slice-route-5, -26.2 ps flat) and
+its clock slew (16 pins at 92.6 ps on slice-route-4, 2 pins at 77.3 ps on
+slice-route-5), whose ECO fixes (0d9d914) are in the third `make signoff`,
+which has not reached the slice's sign-off; flat hold at the tiles' inputs
+(-4.2 ps), whose clock-tree fixes (9a00514) are in that run too; the ECO
+route's stops at DRT-1231; and the own checks listed in signoff/pending.
+The flow's own drop stage (`make slice-ir`) reads the grid
 with the platform's resistances and read 2.3% on the old grid where
 sign-off read 7.75%, so it does not predict sign-off.
 Two tile mutants survive: a write
@@ -241,7 +236,7 @@ open items and this README.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
-tile-route-8 and slice-route-5 (14).
+tile-route-8, slice-route-5, tile-route-9 and slice-route-6 (14).
 tile-route-7's stages through the detailed route repeated tile-route-6's
 figures at 8 threads to the digit; whether every stage repeats across
 counts was not tested.
@@ -249,9 +244,12 @@ counts was not tested.
 `make signoff` runs the tile's sign-off while the slice is built, and the
 scan and four-state simulations beside the slice's sign-off; each of those
 writes its console to build/signoff-console. At 14 threads it took about
-five hours in all on an idle machine. Sign-off compares the locked limits
-only from a checkout placed where it finds them; from elsewhere its lock
-check is not applicable, as it was for the tile's run inside `make
+five hours in all on an idle machine at 8d4fe9b; since 0d9d914 the slice's
+ECO may run a second round, and a full run can take more than six hours;
+run again on the same build folder, it resumes after the last stage
+written, since make redoes a stage only when its inputs' content changes.
+Sign-off compares the locked limits only from a checkout placed where it
+finds them; from elsewhere its lock check is not applicable, as it was for the tile's run inside `make
 signoff` in tile-route-7.
 
 `build/` holds every result and is not committed. A clean checkout rebuilds
