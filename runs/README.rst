@@ -439,11 +439,11 @@ from a clean checkout, ran at 14.
      - sbuf_slice
      - c7d5b5f (``make signoff`` from a clean checkout, 14 threads, tile
        views of tile-route-9)
-     - Detailed route; ECO round 1 repaired, its route in progress when
-       the run was stopped
-     - -55.7 (flow, before the ECO; +7.8 after its repair)
-     - -2,755.9 (before the ECO)
-     - +5.0 ps (flow, after the ECO's repair)
+     - ECO round 1 routed; round 2 repaired, the run stopped in its
+       route
+     - -5.6 (flow, after round 1; -55.7 before the ECO)
+     - -18.7
+     - +4.7 ps (flow, after round 1)
      - 0
      - 0 (router)
      - 115,386 (78%, at global route)

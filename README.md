@@ -43,12 +43,15 @@ empty build folder, at `THREADS=14`:
   tile-route-9 and slice-route-6. The tile's part took 2 hours 20 minutes
   and its sign-off passed inside the run, SIGNOFF PASS with 27 checks
   (runs/tile-route-9). The slice routed to 0
-  violations after 8 passes with no global-route overflow; its ECO's
-  first round repaired setup to +7.8 ps and hold to +5.0 ps before its
-  route, whose first session stopped at DRT-1231 (runs/slice-route-6).
-  The run was stopped by hand in the slice's ECO stage, to land within
-  the working time; the slice's sign-off and the own checks did not run
-  in it. Run again on the same build folder, it resumes at that stage.
+  violations after 8 passes with no global-route overflow. Its ECO's
+  first round (route in two sessions, the first stopped at DRT-1231)
+  left setup -5.6 ps on 12 input paths into the read command, hold
+  +4.7 ps, no limit miss and no router marker; the second round
+  repaired setup to +12.2 ps before its route, and the run was stopped
+  by hand in that route at 13:16 UTC, to land within the working time
+  (runs/slice-route-6). The slice's sign-off and the own checks did not
+  run in it. Run again on the same build folder, it resumes at the
+  slice's ECO stage.
 
 The tile (tile-route-9, c7d5b5f) reads SIGNOFF PASS with 27 checks
 passed: setup +6.1 ps and hold +7.1 ps in every mode and corner, routing
@@ -129,7 +132,7 @@ the commit that each row names.
 | Slice setup after the tree and chain order (estimated) | met       | +0.5 ps, hold +6.2 ps, 4,490 hold cells | slice-route-4 (8d4fe9b) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
 | Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
-| Slice from a clean checkout at c7d5b5f: global route / detailed route / ECO repair | no overflow, no violation | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) / +7.8 ps, hold +5.0 ps before the ECO's route | slice-route-6 (c7d5b5f) |
+| Slice from a clean checkout at c7d5b5f: global route / detailed route / ECO round 1 | no overflow, no violation, met | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) / setup -5.6 ps, hold +4.7 ps after its route, no marker; round 2 not finished | slice-route-6 (c7d5b5f) |
 | Slice setup / hold, sign-off                   | met               | -5.1 ps (SS, one input path) / +0.4 ps (every corner) | sign-off, slice-route-4 (8d4fe9b, `make signoff`) |
 | Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-4 (8d4fe9b) |
 | Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.2 mW | sign-off, slice-route-4 (8d4fe9b) |
