@@ -232,10 +232,9 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME at commit 3826f8c in
-18 minutes (1,067 s), beside a slice route of `make signoff` (570 s at
-732c0c6 on an idle machine); later commits change only run records, the
-open items and this README.
+`make ci` passed on a clean clone with an empty HOME at commit 7a79872 in
+11 minutes (676 s) on an otherwise idle machine; later commits change only
+this line.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
