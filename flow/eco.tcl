@@ -174,12 +174,31 @@ repair_design -slew_margin 2 -cap_margin 2
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 3
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+# The repair times the routed wires from the SPEF read above, which the
+# resizer cannot estimate again: a net that a move rewires keeps its old
+# parasitic network, and a pin that joins a net has no node in it, so its
+# wire counts nothing. On slice-route-6's ECO database one pin swap on a
+# NAND2 of an input path read setup from -10.2 to +6.6 ps in one move,
+# with both of its input nets then partly unannotated at the swapped pins;
+# in that run round 1 (2 pin swaps) read +7.8 ps before its route and
+# -5.6 ps after, and round 2 (1 pin swap, 1 clone) +12.2 ps before and
+# -10.2 ps after.
+# Sizing and threshold swaps keep every net as routed, and alone took the
+# same layout from -10.2 to +6.6 ps with every driver still annotated
+# (runs/slice-route-6, section 7). So setup repair only sizes and swaps
+# threshold voltage.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+puts "ECO: parasitic annotation after setup repair:"
+report_parasitic_annotation -report_unannotated
 # Hold repair that reaches the resizer's buffer limit keeps what it inserted,
 # and the misses left stand in the reports.
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 40} message]} {
   puts "ECO: hold repair stopped: $message"
 }
+# Each hold buffer's own net has no parasitics until the route
+puts "ECO: parasitic annotation after hold repair:"
+report_parasitic_annotation
 
 # A slew miss on a long wire from a small buffer (place5349/A) stayed
 # through the repair of two ECO runs (runs/tile-route-3 and tile-route-4),

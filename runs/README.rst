@@ -438,15 +438,15 @@ from a clean checkout, ran at 14.
    * - slice-route-6
      - sbuf_slice
      - c7d5b5f (``make signoff`` from a clean checkout, 14 threads, tile
-       views of tile-route-9)
-     - ECO round 1 routed; round 2 repaired, the run stopped in its
-       route
-     - -5.6 (flow, after round 1; -55.7 before the ECO)
-     - -18.7
-     - +4.7 ps (flow, after round 1)
+       views of tile-route-9; resumed at the ECO on the same build folder)
+     - Two ECO rounds, fill, GDS; full sign-off: FAIL (slack open; clocks
+       only on a stale pending row)
+     - -9.9 (sign-off; the flow read -10.2, and -55.7 before the ECO)
+     - -14.6
+     - +5.1 ps (sign-off)
      - 0
-     - 0 (router)
-     - 115,386 (78%, at global route)
+     - 0 (router); sign-off routing and drc pass
+     - 115,417 (78%)
 
 Records:
 

@@ -28,30 +28,18 @@ empty build folder, at `THREADS=14`:
   tile-route-7 and slice-route-4. It failed on both sign-offs, check-scan
   and check-flat.
 - commit 4aa994c, from 01:53 UTC on 2026-12-26: runs tile-route-8 and
-  slice-route-5. The tile signed off. The slice reached GDS, and the run
-  was stopped by hand six minutes into the slice's sign-off. The rest of
-  that sign-off ran afterwards on the same layout as partial runs
-  (runs/slice-route-5, section 4): levels (against tile-route-8's PASS),
-  routing, DRC, LVS, IR drop (1.85%), gate-level simulation and mutants
-  pass, and only slack (setup -8.2 ps at SS on the read command's input
-  paths) and clocks (77.3 ps at TT on 2 of 15,947 pins, against 60) are
-  open. Partial runs are no sign-off, so the slice's figures below remain
-  slice-route-4's, its one full sign-off.
-- commit c7d5b5f, from 07:46 UTC on 2026-12-26, with the ECO's clock
-  mending, its 12 ps setup margin and second round at the slice (0d9d914),
-  and the clock-port buffer and per-tile clock drivers (9a00514): runs
-  tile-route-9 and slice-route-6. The tile's part took 2 hours 20 minutes
-  and its sign-off passed inside the run, SIGNOFF PASS with 27 checks
-  (runs/tile-route-9). The slice routed to 0
-  violations after 8 passes with no global-route overflow. Its ECO's
-  first round (route in two sessions, the first stopped at DRT-1231)
-  left setup -5.6 ps on 12 input paths into the read command, hold
-  +4.7 ps, no limit miss and no router marker; the second round
-  repaired setup to +12.2 ps before its route, and the run was stopped
-  by hand in that route at 13:16 UTC, to land within the working time
-  (runs/slice-route-6). The slice's sign-off and the own checks did not
-  run in it. Run again on the same build folder, it resumes at the
-  slice's ECO stage.
+  slice-route-5. The tile signed off. The run was stopped by hand six
+  minutes into the slice's sign-off; the rest of that sign-off ran
+  afterwards as partial runs on the same layout (runs/slice-route-5,
+  section 4).
+- commit c7d5b5f, with the ECO's clock mending, its 12 ps setup margin and
+  second round at the slice (0d9d914), and the clock-port buffer and
+  per-tile clock drivers (9a00514): runs tile-route-9 and slice-route-6.
+  It ran in two sittings on one build folder, from 07:46 to 13:16 UTC on
+  2026-12-26 (stopped by hand in the slice's ECO) and from 13:40 to
+  16:50 UTC (make resumed at the slice's ECO stage). It failed on
+  signoff-slice and check-flat; the tile's sign-off, check-scan,
+  check-fourstate and check-metrics passed.
 
 The tile (tile-route-9, c7d5b5f) reads SIGNOFF PASS with 27 checks
 passed: setup +6.1 ps and hold +7.1 ps in every mode and corner, routing
@@ -59,49 +47,54 @@ with no marker, DRC, LVS, IR drop (0.44% against 0.5%), clocks,
 electrical, gate-level simulation, bench, coverage and mutants. The
 buffer at its clock port takes the pin from 23.5 fF to 3.2 fF in the
 fast view and the latency from 277.2 to 267.0 ps. Its ECO needed three
-rounds again: the first round's route stopped once at DRT-1231 (on a scan
-enable pin) and ended with 2 markers and 3 slew misses, the second
-reached 0 violations with one net too close to an SRAM clock climb, and
-the third routed that net clear. tile-route-8 (4aa994c) had signed off
-too, after a stale pending row was removed.
+rounds: the first round's route stopped once at DRT-1231 (on a scan
+enable pin), the second left one net too close to an SRAM clock climb,
+and the third routed that net clear.
 
-The slice (slice-route-4, 8d4fe9b) routed to 0 violations with no
-global-route overflow, and its sign-off passed 25 checks: routing, DRC (no
-judged marker on 308 of 1,540 windows), LVS, IR drop (1.85% on VSS, 1.55%
-on VDD, against 2.5%), electrical, equivalence, gate-level simulation,
-bench, coverage and mutants among them, with hold +0.4 ps at every corner
-and power 289.2 mW. Open: setup -5.1 ps at one input path (`rd3_valid` to
-the read command's `busy[3]` register) at SS, where the clock's 5% derates
-on a tree of about 570 ps take about 57 ps from every input path
-(runs/slice-route-4, section 6); clock slew 92.6 ps at TT against 60 on 16
-of 15,947 clock pins, whose slew is mostly their wires', so that sizing
-their drivers up did not reach it (section 8). The slice's levels check
-passes against tile-route-8 on slice-route-5's layout; it has not run
-against tile-route-9.
+The slice (slice-route-6, c7d5b5f) reads SIGNOFF FAIL with 27 checks
+passed. slack is open at one figure: setup -9.9 ps at SS in func on 5 of
+36,262 endpoints, all input paths from the read-command ports into the
+read command's `busy` registers (worst `rd0_ptr[11]` to `busy[13]`);
+setup passes at TT (+73.2 ps) and FF, hold passes at every corner in both
+modes (+5.1 ps at FF), and shift mode passes. clocks failed only on its
+pending row, under which nothing failed any more: clock slew is 59.8 ps
+at TT against 60 (slice-route-4: 92.6 ps on 16 pins), and the row is now
+removed. Routing, DRC, LVS, IR drop (1.85% on VSS, 1.55% on VDD, against
+2.5%), power (288.8 mW), levels (against tile-route-9's PASS),
+electrical, equivalence, gate-level simulation, bench, goals, coverage and
+mutants pass.
 
-The project's own checks, from the first run: the four-state simulation
-and all 13 metrics pass (IR sum 2.29% against 3%, SLVT 0.2% and 0.3%);
-flat timing fails at func SS setup (-26.2 ps, the same input paths) and
-func FF hold (-4.2 ps on a path from the slice into a tile, section 9),
-and passes in shift mode; scan shift failed on one of the slice's 51
-chains, a race of the zero-delay simulation, which the check's models no
-longer have (3b1675a; with them all 57 chains of that run's layouts shift
-and both bad inputs still fail). None of them has run in a later
-`make signoff`: each runs after the slice's sign-off.
+The setup miss has a cause found in this run (runs/slice-route-6,
+section 7): the ECO times the routed wires from a SPEF, and the resizer's
+pin swaps and clones on these paths left the swapped pins with no wire in
+that SPEF, so its figures (+7.8 ps and +12.2 ps in the two rounds) were
+taken back by the routes (-5.6 ps and -10.2 ps). A probe on the same
+database reached +6.6 ps by sizing and threshold swaps alone, with every
+driver annotated. The ECO now repairs setup that way (flow/eco.tcl); it
+has run in no `make signoff`.
+
+The project's own checks in that run: check-scan passes for the first
+time in `make signoff` (every chain of both levels shifts, and both bad
+inputs on the tile fail), the four-state simulation passes, and all 13 metrics pass
+(IR sum 2.29% against 3%, SLVT 0.2% and 0.3%). Flat timing fails at func
+SS setup (-24.3 ps, the same input paths, with the tiles' registers in
+the clock's mean) and passes func SS and FF hold (+9.4 and +5.1 ps; -4.2
+ps in the first run) and shift mode.
 
 The ECO route stopped at DRT-1231 in each slice build since slice-route-3
-and once in tile-route-9, each stop costing a route session (about 20
-minutes at the slice). In slice-route-5
-the three pins were scan inputs of flip-flops that no repair touched, 1.6
-to 5 um from the nearest changed cell, with their nets' wires kept; no
-rule read from the database singles such pins out in advance
-(runs/slice-route-5, section 5), so this stays a weakness of the ECO stage.
+and in tile-route-9, each stop costing a route session (about 20 minutes
+at the slice); in slice-route-6 once in each round. In slice-route-5 the
+three pins were scan inputs of flip-flops that no repair touched, 1.6 to 5
+um from the nearest changed cell, with their nets' wires kept; no rule
+read from the database singles such pins out in advance
+(runs/slice-route-5, section 5), so this stays a weakness of the ECO
+stage.
 
 Every open item stands in [signoff/pending](signoff/pending). The figures
 below come from the runs named, recorded in [runs/](runs/README.rst), at
 the commit that each row names.
 
-![Slice on tile-route-7's views after its ECO, with fill, from `make signoff` on a clean checkout (slice-route-4, 8d4fe9b)](runs/images/sbuf_slice_route4.png)
+![Slice on tile-route-9's views after its two ECO rounds, with fill, from `make signoff` on a clean checkout (slice-route-6, c7d5b5f)](runs/images/sbuf_slice_route6.png)
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -132,18 +125,18 @@ the commit that each row names.
 | Slice setup after the tree and chain order (estimated) | met       | +0.5 ps, hold +6.2 ps, 4,490 hold cells | slice-route-4 (8d4fe9b) |
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
 | Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
-| Slice from a clean checkout at c7d5b5f: global route / detailed route / ECO round 1 | no overflow, no violation, met | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) / setup -5.6 ps, hold +4.7 ps after its route, no marker; round 2 not finished | slice-route-6 (c7d5b5f) |
-| Slice setup / hold, sign-off                   | met               | -5.1 ps (SS, one input path) / +0.4 ps (every corner) | sign-off, slice-route-4 (8d4fe9b, `make signoff`) |
-| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-4 (8d4fe9b) |
-| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 289.2 mW | sign-off, slice-route-4 (8d4fe9b) |
-| Slice clock skew / slew / port skew (sign-off) | see specification | 70.5 ps / 92.6 ps at TT on 16 pins (60 allowed) / 35.2 ps | sign-off, slice-route-4 (8d4fe9b) |
-| Slice ECO stage (committed flow)               | few nets, no violation | 749 cells changed, 8,647 nets; +3.5 ps / +5.0 ps before its route; 0 violations in its second session; -4.0 ps / +0.4 ps after | slice-route-4 (8d4fe9b) |
-| Flat timing, func SS setup / FF hold; shift   | met               | -26.2 ps / -4.2 ps; shift SS and FF pass | `make check-flat` in `make signoff`, tile-route-7 and slice-route-4 (8d4fe9b); reports in runs/flat |
-| Slice scan chains                              | all shift         | 50 of 51 in `make signoff` (chain 14: a zero-delay race); 51 of 51 with the check's flip-flop delay (3b1675a) | `make check-scan`, slice-route-4 (8d4fe9b) |
-| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-7 and slice-route-4 (8d4fe9b) |
+| Slice from a clean checkout at c7d5b5f: global route / detailed route | no overflow, no violation | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) | slice-route-6 (c7d5b5f) |
+| Slice setup / hold, sign-off                   | met               | -9.9 ps (SS, 5 input paths; TT +73.2 ps) / +5.1 ps (every corner) | sign-off, slice-route-6 (c7d5b5f, `make signoff`) |
+| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-6 (c7d5b5f) |
+| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 288.8 mW | sign-off, slice-route-6 (c7d5b5f) |
+| Slice clock latency / skew / slew / port skew (sign-off) | see specification | 538.4 ps / 73.1 ps / 59.8 ps at TT (60 allowed) / 34.5 ps | sign-off, slice-route-6 (c7d5b5f) |
+| Slice ECO stage (flow of c7d5b5f)              | few nets, no violation | round 1: 473 cells changed, 6,388 nets, +7.8 ps / +5.0 ps before its route, -5.6 ps / +4.7 ps after; round 2: 10 cells, 253 nets, +12.2 ps before, -10.2 ps / +5.1 ps after, no marker | slice-route-6 (c7d5b5f) |
+| Flat timing, func SS setup / func FF hold; shift | met             | -24.3 ps / +5.1 ps; shift SS and FF pass | `make check-flat` in `make signoff`, tile-route-9 and slice-route-6 (c7d5b5f); reports in runs/flat |
+| Slice scan chains                              | all shift         | 51 of 51, with the tile's 6 in each tile | `make check-scan` in `make signoff`, slice-route-6 (c7d5b5f) |
+| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-9 and slice-route-6 (c7d5b5f) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
-| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.3% of cell area | `make check-metrics`, tile-route-7 and slice-route-4 (8d4fe9b) |
-| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan`, tile-route-7 (8d4fe9b) |
+| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.3% of cell area | `make check-metrics`, tile-route-9 and slice-route-6 (c7d5b5f) |
+| Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan`, tile-route-9 (c7d5b5f) |
 
 Closed: the specification, the reference model and the Murphi models, the
 full RTL, the testbench with its ten runs, the constraints by mode, the
@@ -157,17 +150,15 @@ spine foot's overflow (design-review finding 9), and the project's own
 checks (four-state reset simulation, scan shift, flat timing, and the
 SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
 a bad input. The tile is signed off (SIGNOFF PASS, tile-route-9, inside
-`make signoff` at c7d5b5f). At sign-off the slice's hold, electrical,
-routing, DRC, LVS and IR drop pass (slice-route-4), and on slice-route-5's
-layout levels passes too.
+`make signoff` at c7d5b5f). At the slice's sign-off (slice-route-6) every
+check but slack passes, clock slew included; check-scan, check-fourstate
+and check-metrics pass in `make signoff`.
 
-Open: the slice's setup on the read command's input paths (-5.1 ps at
-sign-off on slice-route-4, -8.2 ps on slice-route-5, -26.2 ps flat) and
-its clock slew (16 pins at 92.6 ps on slice-route-4, 2 pins at 77.3 ps on
-slice-route-5), whose ECO fixes (0d9d914) are in the third `make signoff`,
-which has not reached the slice's sign-off; flat hold at the tiles' inputs
-(-4.2 ps), whose clock-tree fixes (9a00514) are in that run too; the ECO
-route's stops at DRT-1231; and the own checks listed in signoff/pending.
+Open: the slice's setup on the read command's input paths (-9.9 ps at
+sign-off on slice-route-6, -24.3 ps flat), whose ECO fix (sizing and
+threshold swaps alone) has run in no `make signoff`; the ECO route's stops
+at DRT-1231; and the own checks listed in signoff/pending (check-flat and
+make-signoff).
 The flow's own drop stage (`make slice-ir`) reads the grid
 with the platform's resistances and read 2.3% on the old grid where
 sign-off read 7.75%, so it does not predict sign-off.
