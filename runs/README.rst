@@ -447,6 +447,18 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 115,417 (78%)
+   * - slice-eco-2
+     - sbuf_slice
+     - 88db1a0's ECO as a further round on slice-route-6's ECO database
+       (scratch build, 6 threads); sign-off from 4ac49df
+     - One sizing-only ECO round, final stage, GDS; full sign-off:
+       PASS
+     - +0.6 (sign-off; the flow read -0.5)
+     - 0
+     - +5.0 ps (sign-off)
+     - 0
+     - 0 (router); sign-off routing and drc pass
+     - 115,417 (78%)
 
 Records:
 
@@ -478,3 +490,4 @@ Records:
 - `slice-cts-3 <slice-cts-3.rst>`_
 - `tile-route-9 <tile-route-9.rst>`_
 - `slice-route-6 <slice-route-6.rst>`_
+- `slice-eco-2 <slice-eco-2.rst>`_

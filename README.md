@@ -19,7 +19,9 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The tile is signed off; the slice is not. The RTL is frozen (see below).
+The tile is signed off. The slice passes its full sign-off only on a scratch
+layout (slice-eco-2), not yet in a `make signoff`. The RTL is frozen (see
+below).
 
 `make signoff` has run three times, each time on a clean clone with an
 empty build folder, at `THREADS=14`:
@@ -72,6 +74,14 @@ taken back by the routes (-5.6 ps and -10.2 ps). A probe on the same
 database reached +6.6 ps by sizing and threshold swaps alone, with every
 driver annotated. The ECO now repairs setup that way (flow/eco.tcl); it
 has run in no `make signoff`.
+
+slice-eco-2 ran that ECO as one more round on slice-route-6's ECO
+database, in a scratch build: 12 cells resized, 173 nets routed again,
+setup -0.5 ps and hold +5.0 ps after its route in the flow. Its layout,
+through the final stage and GDS, reads SIGNOFF PASS with 30 checks passed (setup +0.6 ps at SS, hold +5.0 ps, clock slew 59.8 ps at TT, IR drop 1.85%) at
+sign-off from 4ac49df (runs/slice-eco-2). That layout is not a `make
+signoff` product: the slice passes sign-off only there until a `make
+signoff` with the fixed ECO has run.
 
 The project's own checks in that run: check-scan passes for the first
 time in `make signoff` (every chain of both levels shifts, and both bad
@@ -126,6 +136,7 @@ the commit that each row names.
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
 | Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
 | Slice from a clean checkout at c7d5b5f: global route / detailed route | no overflow, no violation | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) | slice-route-6 (c7d5b5f) |
+| Slice sign-off verdict                         | SIGNOFF PASS      | SIGNOFF PASS, 30 checks passed, setup +0.6 ps / hold +5.0 ps (scratch layout: one more ECO round on slice-route-6) | sign-off from 4ac49df, slice-eco-2 |
 | Slice setup / hold, sign-off                   | met               | -9.9 ps (SS, 5 input paths; TT +73.2 ps) / +5.1 ps (every corner) | sign-off, slice-route-6 (c7d5b5f, `make signoff`) |
 | Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-6 (c7d5b5f) |
 | Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 288.8 mW | sign-off, slice-route-6 (c7d5b5f) |
@@ -152,13 +163,20 @@ SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
 a bad input. The tile is signed off (SIGNOFF PASS, tile-route-9, inside
 `make signoff` at c7d5b5f). At the slice's sign-off (slice-route-6) every
 check but slack passes, clock slew included; check-scan, check-fourstate
-and check-metrics pass in `make signoff`.
+and check-metrics pass in `make signoff`. With one more round of the fixed
+ECO on that run's database, the slice reads SIGNOFF PASS (slice-eco-2, a
+scratch build).
 
-Open: the slice's setup on the read command's input paths (-9.9 ps at
-sign-off on slice-route-6, -24.3 ps flat), whose ECO fix (sizing and
-threshold swaps alone) has run in no `make signoff`; the ECO route's stops
-at DRT-1231; and the own checks listed in signoff/pending (check-flat and
-make-signoff).
+Open: a slice that passes sign-off from `make signoff` itself (the read
+command's input paths read -9.9 ps at sign-off on slice-route-6 and +0.6
+ps on slice-eco-2's scratch layout, with the fixed ECO, which has run in
+no `make signoff`); flat timing on those paths (-24.3 ps on slice-route-6;
+not run on slice-eco-2's layout); the hold buffers' and slew buffers' new
+nets, which the ECO's repair times with no wire until its route (385
+partly unannotated drivers after the hold repair of the fixed ECO's
+first round, runs/slice-eco-2, section 5); the ECO route's stops at
+DRT-1231; and the own
+checks listed in signoff/pending (check-flat and make-signoff).
 The flow's own drop stage (`make slice-ir`) reads the grid
 with the platform's resistances and read 2.3% on the old grid where
 sign-off read 7.75%, so it does not predict sign-off.
@@ -223,16 +241,18 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME at commit 7a79872 in
-11 minutes (676 s) on an otherwise idle machine; later commits change only
-this line.
+`make ci` passed on a clean clone with an empty HOME at commit 4ac49df in
+12 minutes (748 s), beside a sign-off run and a flow run; later commits
+change only the README and the records in runs/.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
-tile-route-8, slice-route-5, tile-route-9 and slice-route-6 (14).
-tile-route-7's stages through the detailed route repeated tile-route-6's
-figures at 8 threads to the digit; whether every stage repeats across
-counts was not tested.
+tile-route-8, slice-route-5, tile-route-9 and slice-route-6 (14), and
+slice-eco-2's ECO round (6). tile-route-7's stages through the detailed
+route repeated tile-route-6's figures at 8 threads to the digit, and the
+tile's ECO stage at 8 threads gave a database whose content matched
+tile-route-9's at 14 (runs/slice-eco-2, section 5); whether every stage
+repeats across counts was not tested.
 
 `make signoff` runs the tile's sign-off while the slice is built, and the
 scan and four-state simulations beside the slice's sign-off; each of those
