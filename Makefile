@@ -141,7 +141,7 @@ $(BUILD)/$(2)/5_3_route.sig: $(BUILD)/$(2)/5_2_aim.odb flow/detail_route.tcl flo
 $(BUILD)/$(2)/5_3_route.odb: $(BUILD)/$(2)/5_3_route.sig
 	$$(call run,$(2),5_3_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/ndr_spacing.py flow/settings/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
+$(BUILD)/$(2)/5_4_eco.sig: $(BUILD)/$(2)/5_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/ndr_spacing.py flow/settings/$(2).tcl flow/settings/$(2).eco.tcl $(FLOW_COMMON) constraints/$(2).func.sdc FORCE
 	$$(sign)
 $(BUILD)/$(2)/5_4_eco.odb: $(BUILD)/$(2)/5_4_eco.sig
 	$$(call run,$(2),5_4_extract,EXTRACT_DB=$(BUILD)/$(2)/5_3_route.odb EXTRACT_SPEF=$(BUILD)/$(2)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl)

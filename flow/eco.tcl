@@ -28,6 +28,9 @@ if {$round == 1} {
   read_db $output/5_4_eco.odb
 }
 source flow/platform.tcl
+# The ECO's own settings (flow/settings/DESIGN.eco.tcl), which no earlier
+# stage reads
+source flow/settings/$::env(DESIGN).eco.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -357,7 +360,7 @@ puts "ECO: [dict size $neighbours] cells beside the changed ones, $beside more n
 # The nets taken up are routed again from new guides. Where the level's
 # settings give eco_critical_nets (a percentage), the most critical nets
 # get resistance-aware layer assignment, which keeps long nets on the
-# upper layers (see the setting's comment in the slice's settings).
+# upper layers (see the setting's comment in the slice's ECO settings).
 set route_options {}
 if {[info exists eco_critical_nets] && $eco_critical_nets > 0} {
   set route_options [list -resistance_aware -critical_nets_percentage $eco_critical_nets]

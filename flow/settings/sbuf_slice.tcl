@@ -221,14 +221,6 @@ set eco_clock_slew         66
 # -5.1 ps at sign-off. At 12 ps, those paths read +9.9 ps and more after
 # the route in slice-eco-1.
 set eco_setup_margin       12
-# Layer assignment of the nets that the ECO routes again: resistance-aware
-# for the 10% most critical. With assignment by congestion alone, the first
-# ECO round of the fourth make signoff put the long nets from the read
-# ports to the read command, on M4 after the main route (net5634: 93.2 um),
-# on M2 and M3 (95.8 um of M2 guides), and its route took 20.6 ps of setup
-# from the repair's +11.8 ps on those paths (runs/slice-route-7, section 3).
-# The same round with this setting gave those nets M6 and M7 guides.
-set eco_critical_nets      10
 set hold_cells             {HB*xp67_ASAP7_75t_L}
 set late_clock_macros      {}
 set clock_tree_options     {-no_insertion_delay}
