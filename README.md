@@ -102,7 +102,9 @@ neighbour net moved to M2 and M3 likewise. With resistance-aware layer
 assignment for the 10% most critical nets, the same round's guides put
 those nets on M6 and M7, and timed on the guides the round reads +3.9 ps
 where the unchanged one reads -7.9 ps (the route gave -8.8). The slice's
-ECO now routes that way (`eco_critical_nets`). A scratch route of that
+ECO now routes that way (`eco_critical_nets`, in the slice's ECO-only
+settings, flow/settings/sbuf_slice.eco.tcl, which only the ECO stage
+reads, so changing it redoes the ECO and what follows it alone). A scratch route of that
 round (runs/slice-route-7, section 7) kept the repair's figure: setup
 +10.0 ps and hold +3.7 ps after its route, and sign-off's slack check
 alone on that layout, after the final stage and GDS, passed every timing
