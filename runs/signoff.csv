@@ -4,20 +4,20 @@ sbuf_slice,bench_read_cells_per_cycle,4
 sbuf_slice,bench_read_latency_max_cycles,8
 sbuf_slice,bench_read_latency_min_cycles,8
 sbuf_slice,bench_write_cells_per_cycle,4
-sbuf_slice,cell_area_um2,9436.56
+sbuf_slice,cell_area_um2,9435.68
 sbuf_slice,core_area_um2,148237
 sbuf_slice,die_area_um2,149167
 sbuf_slice,excepted_endpoints,336
 sbuf_slice,exceptions,16
-sbuf_slice,hold_slack_ns,0.00491
+sbuf_slice,hold_slack_ns,0.003745
 sbuf_slice,max_delays_ns,1.111
 sbuf_slice,period_ns,1.111
-sbuf_slice,power_mw,288.797
+sbuf_slice,power_mw,288.784
 sbuf_slice,read_latency_spread_cycles,0
-sbuf_slice,setup_slack_ns,-0.008464
+sbuf_slice,setup_slack_ns,0.009953
 sbuf_slice,synth_cells,40107
 sbuf_slice,timed_endpoints,75004
-sbuf_slice,wire_length_um,1.34615e+06
+sbuf_slice,wire_length_um,1.34614e+06
 sbuf_tile,bench_cycles,4725
 sbuf_tile,bench_read_cells_per_cycle,4
 sbuf_tile,bench_read_latency_max_cycles,8
