@@ -486,6 +486,19 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); the other checks not run
      - 115,417 (78%)
+   * - slice-route-8
+     - sbuf_slice
+     - 37acc71 (``make signoff`` at 14 threads on a copy of slice-route-7's
+       build folder, so its stages through the detailed route are
+       slice-route-6's; sign-off from 51a4386)
+     - One ECO round with resistance-aware layer assignment, fill, GDS;
+       full sign-off: **PASS**; every own check passes
+     - +10.0 (sign-off; the flow read +10.0, and +11.8 before the route)
+     - 0
+     - +3.7 ps (sign-off)
+     - 0
+     - 0 (router); sign-off routing and drc pass
+     - 115,417 (78%)
 
 Records:
 
@@ -519,3 +532,4 @@ Records:
 - `slice-route-6 <slice-route-6.rst>`_
 - `slice-eco-2 <slice-eco-2.rst>`_
 - `slice-route-7 <slice-route-7.rst>`_
+- `slice-route-8 <slice-route-8.rst>`_

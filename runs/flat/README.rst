@@ -9,9 +9,10 @@ Flat timing reports
 Generated files: each report is written by ``checks/flat_timing.tcl`` under
 ``make check-flat``, one mode and corner a run, from the final netlists and
 SPEF that sign-off leaves for both levels. The reports here come from
-the fourth ``make signoff`` (started at 88db1a0; its checks ran at
-0bea680): tile-route-9 and
-slice-route-7 (see runs/slice-route-7.rst, section 6). The check counts
+the fifth ``make signoff`` (37acc71; its checks ran at 51a4386):
+tile-route-9 and slice-route-8 (see runs/slice-route-8.rst, section 4).
+All four pass; func SS setup reads +6.1 ps on a tile's SRAM input, the
+tile's own worst path. The check counts
 the port budgets from the register that a slice-level session
 (``checks/port_reference.tcl``) chose; the header of each report names
 both the slice's mean clock arrival and the flat netlist's mean with the

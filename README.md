@@ -19,13 +19,16 @@ found in the plan and the test or run that covers each.
 
 ## Status
 
-The tile is signed off. The slice passes its full sign-off only on a scratch
-layout (slice-eco-2), not yet in a `make signoff`; the latest `make
-signoff` leaves it at SIGNOFF OPEN with one miss, setup -8.5 ps at SS on
-two read-command input paths (slice-route-7). The RTL is frozen (see
-below).
+Both levels are signed off by `make signoff`: in its fifth run (commit
+37acc71) every step passed, the tile (tile-route-9) and the slice
+(slice-route-8) each read SIGNOFF PASS, and the project's own checks
+(flat timing, scan shift, four-state reset simulation and the metrics)
+passed. That run started from a copy of an earlier run's build folder,
+so it rebuilt only the ECO stages and what follows them; no `make
+signoff` from an empty build folder has yet run the ECO of 88db1a0 or
+later (below). The RTL is frozen (see below).
 
-`make signoff` has run four times, each on a clean clone. The first three
+`make signoff` has run five times, each on a clean clone. The first three
 started from an empty build folder at `THREADS=14`:
 
 - commit 8d4fe9b, from 20:30 UTC on 2026-12-25, 4 hours 55 minutes: runs
@@ -42,107 +45,95 @@ started from an empty build folder at `THREADS=14`:
   It ran in two sittings on one build folder, from 07:46 to 13:16 UTC on
   2026-12-26 (stopped by hand in the slice's ECO) and from 13:40 to
   16:50 UTC (make resumed at the slice's ECO stage). It failed on
-  signoff-slice and check-flat; the tile's sign-off, check-scan,
-  check-fourstate and check-metrics passed.
+  signoff-slice (setup -9.9 ps) and check-flat; the tile's sign-off,
+  check-scan, check-fourstate and check-metrics passed.
 
-The fourth started at commit 88db1a0 (the ECO's sizing-only setup repair)
-at `THREADS=8`, on a build folder copied from the third's, so make redid
-only the ECO stages of both levels and what follows them; the stages
-before the ECO are the third run's, made at 14 threads. It ran from 16:53
-to 19:06 UTC on 2026-12-26 (stopped by hand in the slice's ECO route) and
-from 19:25 to 22:58 UTC, its sign-offs and checks from 0bea680 (changes to
-checks/, records and signoff/pending only): runs tile-route-9 (the tile's
-ECO gave the same database) and slice-route-7. It failed on check-flat
-alone; the slice's sign-off returned OPEN.
+The last two each started on a copy of the run before's build folder, so
+make redid only the stages whose inputs' content had changed, the ECO
+stages of both levels and what follows them; their stages before the ECO
+are the third run's:
+
+- commit 88db1a0 (the ECO's sizing-only setup repair), `THREADS=8`, from
+  16:53 to 19:06 UTC on 2026-12-26 (stopped by hand in the slice's ECO
+  route) and from 19:25 to 22:58 UTC, its sign-offs and checks from
+  0bea680: runs tile-route-9 (the tile's ECO gave the same database) and
+  slice-route-7. It failed on check-flat alone (setup -8.5 ps); the
+  slice's sign-off returned OPEN on the same paths.
+- commit 37acc71 (the slice's ECO with resistance-aware layer assignment,
+  in an ECO-only settings file), `THREADS=14`, from 01:23 to 05:14 UTC on
+  2026-12-27 in one sitting, its sign-offs and checks from 51a4386 (the
+  slack row taken out of signoff/pending during the slice's final stage):
+  runs tile-route-9 (the same database again) and slice-route-8. **Every
+  step passed.**
 
 The tile (tile-route-9, c7d5b5f) reads SIGNOFF PASS with 27 checks
-passed: setup +6.1 ps and hold +7.1 ps in every mode and corner, routing
-with no marker, DRC, LVS, IR drop (0.44% against 0.5%), clocks,
-electrical, gate-level simulation, bench, coverage and mutants. The
-buffer at its clock port takes the pin from 23.5 fF to 3.2 fF in the
-fast view and the latency from 277.2 to 267.0 ps. Its ECO needed three
-rounds: the first round's route stopped once at DRT-1231 (on a scan
-enable pin), the second left one net too close to an SRAM clock climb,
-and the third routed that net clear.
+passed, in the third, fourth and fifth runs: setup +6.1 ps and hold +7.1
+ps in every mode and corner, routing with no marker, DRC, LVS, IR drop
+(0.44% against 0.5%), clocks, electrical, gate-level simulation, bench,
+coverage and mutants. The buffer at its clock port takes the pin from
+23.5 fF to 3.2 fF in the fast view and the latency from 277.2 to 267.0
+ps. Its ECO needed three rounds: the first round's route stopped once at
+DRT-1231 (on a scan enable pin), the second left one net too close to an
+SRAM clock climb, and the third routed that net clear.
 
-The slice (slice-route-7: flow of 88db1a0, sign-off from 0bea680) reads SIGNOFF OPEN with 28 checks
-passed and slack open: setup -8.5 ps at SS in func on 2 of 36,262
-endpoints (`rd0_ptr[11]` to `u_read_cmd.busy[13]`, TNS -8.6 ps); setup
-passes at TT (+70.4 ps) and FF, hold passes at every corner in both modes
-(+4.9 ps at FF), and shift mode passes. Clocks (slew 59.8 ps at TT against
-60), routing, DRC, LVS, IR drop (1.85% on VSS, 1.55% on VDD, against
-2.5%), power (288.8 mW), levels (against tile-route-9's PASS),
-electrical, equivalence, gate-level simulation, bench, goals, coverage and
-mutants pass. slice-route-6 (c7d5b5f) had read SIGNOFF FAIL: the same
-kind of path at -9.9 ps, and a stale pending row.
+The slice (slice-route-8: flow of 37acc71, sign-off from 51a4386) reads
+SIGNOFF PASS with 29 checks passed: setup +10.0 ps at SS in func (a
+matcher register path; TT +100.7 ps, FF +138.3 ps), hold +9.5 ps (SS),
++10.3 ps (TT) and +3.7 ps (FF), shift mode passing at every corner; clock
+slew 58.5 ps at TT against 60, latency 538.1 ps, skew 73.0 ps, port skew
+34.5 ps; IR drop 1.85% on VSS and 1.55% on VDD against 2.5%; 288.8 mW;
+routing, DRC, LVS, levels (against the tile's PASS), electrical,
+equivalence, gate-level simulation, bench, goals, coverage and mutants
+(runs/slice-route-8).
 
-The setup miss has a cause found in this run (runs/slice-route-6,
-section 7): the ECO times the routed wires from a SPEF, and the resizer's
-pin swaps and clones on these paths left the swapped pins with no wire in
-that SPEF, so its figures (+7.8 ps and +12.2 ps in the two rounds) were
-taken back by the routes (-5.6 ps and -10.2 ps). A probe on the same
-database reached +6.6 ps by sizing and threshold swaps alone, with every
-driver annotated. The ECO now repairs setup that way (flow/eco.tcl), as
-it did in the fourth `make signoff`.
-
-slice-eco-2 ran that ECO as one more round on slice-route-6's ECO
-database, in a scratch build: 12 cells resized, 173 nets routed again,
-setup -0.5 ps and hold +5.0 ps after its route in the flow. Its layout,
-through the final stage and GDS, reads SIGNOFF PASS with 30 checks passed (setup +0.6 ps at SS, hold +5.0 ps, clock slew 59.8 ps at TT, IR drop 1.85%) at
-sign-off from 4ac49df (runs/slice-eco-2). That layout is not a `make
-signoff` product, and the fourth `make signoff`, which ran that ECO from
-slice-route-6's route, did not reproduce the pass (below).
-
-In slice-route-7 that ECO's first round read +11.8 ps before its route
-and -8.8 ps after it, with no pin swap or clone. The cause is the layer
-of the nets it routed again (runs/slice-route-7, section 3): a resized
-buffer's input net from the read port, on M4 for 93 um after the main
-route, got 95 um on M2 from the ECO's incremental global route, and its
-neighbour net moved to M2 and M3 likewise. With resistance-aware layer
-assignment for the 10% most critical nets, the same round's guides put
-those nets on M6 and M7, and timed on the guides the round reads +3.9 ps
-where the unchanged one reads -7.9 ps (the route gave -8.8). The slice's
-ECO now routes that way (`eco_critical_nets`, in the slice's ECO-only
+How the slice got there (runs/slice-route-6, slice-route-7, slice-eco-2):
+the read command's input paths, from the read ports on the south edge to
+`u_read_cmd.busy`, were the last setup misses. In slice-route-6 the ECO's
+pin swaps and clones left swapped pins with no wire in the SPEF that the
+ECO times, so its +7.8 and +12.2 ps went to -9.9 ps at sign-off; the ECO
+has since repaired setup by sizing and threshold swaps alone (88db1a0).
+In slice-route-7 that repair read +11.8 ps, and its route gave -8.8 ps
+(-8.5 at sign-off): a resized buffer's input net from the read port, on
+M4 for 93 um after the main route, got 95 um on M2 from the ECO's
+incremental global route. With resistance-aware layer assignment for the
+10% most critical nets (`eco_critical_nets`, in the slice's ECO-only
 settings, flow/settings/sbuf_slice.eco.tcl, which only the ECO stage
-reads, so changing it redoes the ECO and what follows it alone). A scratch route of that
-round (runs/slice-route-7, section 7) kept the repair's figure: setup
-+10.0 ps and hold +3.7 ps after its route, and sign-off's slack check
-alone on that layout, after the final stage and GDS, passed every timing
-item (setup +10.0 ps at SS, hold +3.7 ps at FF; the other checks were not
-run on it). No `make signoff` has run this setting.
+reads), the same nets go to M6 and M7, and the route keeps the repair's
+figure: +10.0 ps after it. The fifth run's ECO and final databases are
+byte for byte those of the scratch route of that round (5 and 10
+threads, runs/slice-route-7, section 7), though this run routed at 14.
+slice-eco-2, a scratch build with one more round of the sizing-only ECO,
+had read SIGNOFF PASS at +0.6 ps (runs/slice-eco-2).
 
-The project's own checks in the fourth run: check-scan passes (every
+The project's own checks in the fifth run: check-scan passes (every
 chain of both levels shifts, and both bad inputs on the tile fail), the
 four-state simulation passes, and all 13 metrics pass (IR sum 2.29%
-against 3%, SLVT 0.2% and 0.4%). Flat timing fails at func SS setup -8.5
-ps on the same paths and passes hold (+9.3 ps at SS, +4.9 ps at FF) and
-shift mode. Flat timing had read -24.3 ps on slice-route-6 where sign-off
-read -9.9 ps; the gap came from the check, not the layout: in the flat
-netlist the tiles' 13,108 registers joined the clock's mean arrival and
-moved it 13.1 ps later, so the input budgets started later than the
-specification's, counted from the slice's own registers. The check now
-counts them from the register that a slice-level session chooses
-(checks/port_reference.tcl) and fails on a reference register inside a
-tile; on slice-route-7 it reads the same -8.5 ps as sign-off, and on
-slice-eco-2's layout -1.4 ps where sign-off reads +0.6 ps, the 2 ps being
-the two sessions' choice of reference register near one mean
+against 3%, SLVT 0.2% and 0.3%). Flat timing passes in both modes at SS
+and FF: func SS setup +6.1 ps on a tile's SRAM input (the tile's own
+worst path, +6.1 ps at its sign-off), func FF hold +3.7 ps. The check
+counts the input budgets from the register that a slice-level session
+chooses (checks/port_reference.tcl) and fails on a reference register
+inside a tile: in the flat netlist the tiles' 13,108 registers moved the
+clock's mean arrival 13.1 ps later, which had made flat timing read
+-24.3 ps where sign-off read -9.9 ps on slice-route-6. On slice-eco-2's
+layout the check read -1.4 ps where sign-off read +0.6 ps, the 2 ps
+being the two sessions' choice of reference register near one mean
 (runs/slice-eco-2, section 4).
 
 The ECO route stopped at DRT-1231 in each slice build since slice-route-3
 and in tile-route-9, each stop costing a route session (about 20 minutes
 at the slice); in slice-route-6 once in each round, and in slice-route-7
-once in round 1. In slice-route-5 the
-three pins were scan inputs of flip-flops that no repair touched, 1.6 to 5
-um from the nearest changed cell, with their nets' wires kept; no rule
-read from the database singles such pins out in advance
-(runs/slice-route-5, section 5), so this stays a weakness of the ECO
-stage.
+and slice-route-8 once in round 1. In slice-route-5 the three pins were
+scan inputs of flip-flops that no repair touched, 1.6 to 5 um from the
+nearest changed cell, with their nets' wires kept; no rule read from the
+database singles such pins out in advance (runs/slice-route-5, section
+5), so this stays a weakness of the ECO stage.
 
 Every open item stands in [signoff/pending](signoff/pending). The figures
 below come from the runs named, recorded in [runs/](runs/README.rst), at
 the commit that each row names.
 
-![Slice on tile-route-9's views after the sizing-only ECO's two rounds, with fill, from the fourth `make signoff` (slice-route-7, 88db1a0)](runs/images/sbuf_slice_route7.png)
+![Slice on tile-route-9's views after one ECO round with resistance-aware layer assignment, with fill, from the fifth `make signoff` (slice-route-8, 37acc71)](runs/images/sbuf_slice_route8.png)
 
 | Target                                         | Required          | Measured                           | Run (commit)              |
 |------------------------------------------------|-------------------|------------------------------------|---------------------------|
@@ -174,20 +165,23 @@ the commit that each row names.
 | Slice global route overflow                    | none              | 0                                  | slice-route-4 (8d4fe9b)   |
 | Slice detailed route                           | no violation      | 0 after 8 passes (55 minutes at 14 threads) | slice-route-4 (8d4fe9b) |
 | Slice from a clean checkout at c7d5b5f: global route / detailed route | no overflow, no violation | no overflow (setup -38.8 ps) / 0 after 8 passes (59 minutes) | slice-route-6 (c7d5b5f) |
-| Slice sign-off verdict                         | SIGNOFF PASS      | SIGNOFF PASS, 30 checks passed, setup +0.6 ps / hold +5.0 ps (scratch layout: one more ECO round on slice-route-6) | sign-off from 4ac49df, slice-eco-2 |
-| Slice setup / hold, sign-off                   | met               | -8.5 ps (SS, 2 input paths; TT +70.4 ps) / +4.9 ps (every corner) | sign-off, slice-route-7 (88db1a0's flow, 0bea680, `make signoff`) |
-| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-7 (0bea680) |
-| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 288.8 mW | sign-off, slice-route-7 (0bea680) |
-| Slice clock latency / skew / slew / port skew (sign-off) | see specification | 538.5 ps / 73.5 ps / 59.8 ps at TT (60 allowed) / 34.9 ps | sign-off, slice-route-7 (0bea680) |
+| Slice sign-off verdict                         | SIGNOFF PASS      | SIGNOFF PASS, 29 checks passed     | sign-off, slice-route-8 (37acc71's flow, 51a4386, `make signoff`) |
+| Slice sign-off verdict, scratch layout (one more sizing-only ECO round on slice-route-6) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, setup +0.6 ps / hold +5.0 ps | sign-off from 4ac49df, slice-eco-2 |
+| Slice setup / hold, sign-off                   | met               | +10.0 ps (SS; TT +100.7 ps, FF +138.3 ps) / +3.7 ps (FF; SS +9.5 ps), both modes | sign-off, slice-route-8 (37acc71's flow, 51a4386, `make signoff`) |
+| Slice setup / hold, sign-off, fourth run       | met               | -8.5 ps (SS, 2 input paths; TT +70.4 ps) / +4.9 ps (every corner) | sign-off, slice-route-7 (88db1a0's flow, 0bea680, `make signoff`) |
+| Slice routing / LVS / DRC, sign-off            | pass              | pass / pass / pass (no judged marker on 308 of 1,540 windows) | sign-off, slice-route-8 (51a4386) |
+| Slice static IR drop / power, sign-off         | at most 2.5%      | 1.85% (VSS), 1.55% (VDD) / 288.8 mW | sign-off, slice-route-8 (51a4386) |
+| Slice clock latency / skew / slew / port skew (sign-off) | see specification | 538.1 ps / 73.0 ps / 58.5 ps at TT (60 allowed) / 34.5 ps | sign-off, slice-route-8 (51a4386) |
 | Slice ECO stage (flow of c7d5b5f)              | few nets, no violation | round 1: 473 cells changed, 6,388 nets, +7.8 ps / +5.0 ps before its route, -5.6 ps / +4.7 ps after; round 2: 10 cells, 253 nets, +12.2 ps before, -10.2 ps / +5.1 ps after, no marker | slice-route-6 (c7d5b5f) |
 | Slice ECO stage (flow of 88db1a0)              | few nets, no violation | round 1: 478 cells changed, 6,466 nets, +11.8 ps / +5.0 ps before its route, -8.8 ps / +3.9 ps after; round 2: 29 cells, 471 nets, -8.8 ps before (nothing left to size), -9.6 ps / +4.9 ps after, no marker | slice-route-7 (88db1a0) |
 | Slice ECO round 1 timed on its guides, layer assignment by congestion / resistance-aware (10%) | met | -7.9 ps / +3.9 ps (`busy[13]`: -5.7 / +16.7 ps) | slice-route-7, section 3 (scratch, 360d14b's setting) |
 | Slice ECO round 1 with resistance-aware assignment, routed (scratch) | met | setup +10.0 ps, hold +3.7 ps (flow and sign-off's slack check alone); 0 router markers | slice-route-7, section 7 (f2f30c9) |
-| Flat timing, func SS setup / func FF hold; shift | met             | -8.5 ps / +4.9 ps; shift SS and FF pass (slice-route-6: -24.3 ps before budgets counted from the slice's registers, -9.8 ps after) | `make check-flat` in the fourth `make signoff` (0bea680), tile-route-9 and slice-route-7; reports in runs/flat |
-| Slice scan chains                              | all shift         | 51 of 51, with the tile's 6 in each tile | `make check-scan` in `make signoff`, slice-route-7 (0bea680) |
-| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-9 and slice-route-7 (0bea680) |
+| Slice ECO stage (flow of 37acc71)              | few nets, no violation | round 1: 478 cells changed, 6,466 nets, +11.8 ps / +5.0 ps before its route, +10.0 ps / +3.7 ps after, 0 router markers; no second round | slice-route-8 (37acc71) |
+| Flat timing, func SS setup / func FF hold; shift | met             | +6.1 ps (a tile's SRAM input) / +3.7 ps; shift SS and FF pass (slice-route-7: -8.5 ps; slice-route-6: -24.3 ps before budgets counted from the slice's registers, -9.8 ps after) | `make check-flat` in the fifth `make signoff` (51a4386), tile-route-9 and slice-route-8; reports in runs/flat |
+| Slice scan chains                              | all shift         | 51 of 51, with the tile's 6 in each tile | `make check-scan` in `make signoff`, slice-route-8 (51a4386) |
+| Sum of IR drops of both levels                 | at most 3%        | 2.29% (tile 0.44%, slice 1.85%)    | `make check-metrics`, tile-route-9 and slice-route-8 (51a4386) |
 | Channel between south and north tiles          | at most 12 um     | 8.64 um                            | slice floorplan           |
-| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.4% of cell area | `make check-metrics`, tile-route-9 and slice-route-7 (0bea680) |
+| SLVT share                                     | at most 32%       | tile 0.2%, slice 0.3% of cell area | `make check-metrics`, tile-route-9 and slice-route-8 (51a4386) |
 | Scan chains per domain                         | about 600, within 10% | tile 6 chains of 544 to 545, all shift correctly | `make check-scan`, tile-route-9 (c7d5b5f) |
 
 Closed: the specification, the reference model and the Murphi models, the
@@ -201,28 +195,22 @@ slice's clock trees, grid and scan chains ordered by clock-tree leaf, the
 spine foot's overflow (design-review finding 9), and the project's own
 checks (four-state reset simulation, scan shift, flat timing, and the
 SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
-a bad input. The tile is signed off (SIGNOFF PASS, tile-route-9, inside
-`make signoff` at c7d5b5f and again in the fourth run). At the slice's
-sign-off (slice-route-7) every check but slack passes, clock slew
-included; check-scan, check-fourstate and check-metrics pass in `make
-signoff`. With one more round of the sizing-only ECO on slice-route-6's
-database, the slice reads SIGNOFF PASS (slice-eco-2, a scratch build).
+a bad input. Both levels are signed off by `make signoff` (fifth run,
+37acc71): the tile (tile-route-9, SIGNOFF PASS in the third, fourth and
+fifth runs) and the slice (slice-route-8, SIGNOFF PASS), with flat timing,
+check-scan, check-fourstate and check-metrics passing in the same run.
 
-Open: a slice that passes sign-off from `make signoff` itself (the read
-command's input paths read -8.5 ps at sign-off on slice-route-7, -9.9 ps
-on slice-route-6, and +0.6 ps on slice-eco-2's scratch layout); the
-ECO's resistance-aware layer assignment for the slice (360d14b), which
-has run in no `make signoff` (a scratch layout with it reads setup +10.0
-ps at sign-off's slack check, hold +3.7 ps); a `make
-signoff` from an empty build folder with the ECO of 88db1a0 or later;
-flat timing on those paths (-8.5 ps on slice-route-7, -1.4 ps on
-slice-eco-2's layout, where sign-off, which counts the input budgets from
-another register near the mean, reads +0.6 ps); the hold buffers' and
-slew buffers' new nets, which the ECO's repair times with no wire until
-its route (385 partly unannotated drivers after the hold repair of the
-fixed ECO's first round in slice-route-7); the ECO route's stops at
-DRT-1231; and the own checks listed in signoff/pending (check-flat and
-make-signoff).
+Open: a `make signoff` from an empty build folder with the ECO of 88db1a0
+or later (the fifth run rebuilt only the ECO stages and what follows
+them on the third run's stages, which were built from an empty folder at
+c7d5b5f); the hold buffers' and slew buffers' new nets, which the ECO's
+repair times with no wire until its route (15 unannotated and 15 partly
+unannotated drivers after the setup repair, 392 and 385 after the hold repair of the
+slice's first round, in slice-route-7 and slice-route-8 alike); the ECO
+route's stops at DRT-1231 (once at each level in the fifth run); flat
+timing's choice of reference register, which can differ from sign-off's
+near the same mean by about 2 ps (slice-eco-2's layout); and the
+make-signoff row in signoff/pending.
 The flow's own drop stage (`make slice-ir`) reads the grid
 with the platform's resistances and read 2.3% on the old grid where
 sign-off read 7.75%, so it does not predict sign-off.
@@ -295,17 +283,21 @@ Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
 tile-route-8, slice-route-5, tile-route-9 and slice-route-6 (14),
 slice-eco-2's ECO round (6), slice-route-7 (its stages before the ECO are
-slice-route-6's at 14, its ECO and later stages ran at 8), and the
-scratch routes of runs/slice-route-7, section 7 (5, then 10). tile-route-7's stages through the detailed
+slice-route-6's at 14, its ECO and later stages ran at 8), slice-route-8
+(the same stages before the ECO; its ECO and later stages at 14), and
+the scratch routes of runs/slice-route-7, section 7 (5, then 10). tile-route-7's stages through the detailed
 route repeated tile-route-6's figures at 8 threads to the digit, and the
 tile's ECO stage at 8 threads gave a database whose content matched
-tile-route-9's at 14 (runs/slice-eco-2, section 5); whether every stage
-repeats across counts was not tested.
+tile-route-9's at 14 (runs/slice-eco-2, section 5), as it did again at 14
+in the fifth run; the slice's ECO stage at 14 threads gave the same ECO
+and final databases as the scratch route at 5 and 10 (runs/slice-route-8,
+section 2). Whether every stage repeats across counts was not tested.
 
 `make signoff` runs the tile's sign-off while the slice is built, and the
 scan and four-state simulations beside the slice's sign-off; each of those
 writes its console to build/signoff-console. At 14 threads it took about
-five hours in all on an idle machine at 8d4fe9b; since 0d9d914 the slice's
+five hours in all on an idle machine at 8d4fe9b, and the fifth run's ECO
+stages and what follows them took 3 hours 51 minutes; since 0d9d914 the slice's
 ECO may run a second round, and a full run can take more than six hours;
 run again on the same build folder, it resumes after the last stage
 written, since make redoes a stage only when its inputs' content changes.
