@@ -275,9 +275,9 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME at commit 68ee412 in
-11 minutes (661 s), with nothing else running; later commits change only
-the README.
+`make ci` passed on a clean clone with an empty HOME at commit 65c4c1c in
+12 minutes (722 s), with nothing else running; later commits change only
+the README and runs/.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
