@@ -203,7 +203,10 @@ check-scan, check-fourstate and check-metrics passing in the same run.
 Open: a `make signoff` from an empty build folder with the ECO of 88db1a0
 or later (the fifth run rebuilt only the ECO stages and what follows
 them on the third run's stages, which were built from an empty folder at
-c7d5b5f); the hold buffers' and slew buffers' new nets, which the ECO's
+c7d5b5f; a clean run begun at e8d856c from an empty folder at 14 threads
+was stopped by hand after the tile's detailed route, and its tile
+databases from synthesis through that route are byte for byte the third
+run's, so far as it ran); the hold buffers' and slew buffers' new nets, which the ECO's
 repair times with no wire until its route (15 unannotated and 15 partly
 unannotated drivers after the setup repair, 392 and 385 after the hold repair of the
 slice's first round, in slice-route-7 and slice-route-8 alike); the ECO
