@@ -250,13 +250,13 @@ clean-flow:
 # project's own checks. Every step runs, and the target fails at the end if
 # any of them failed. Steps that read nothing of each other overlap: the
 # tile's sign-off runs while the slice is built (the slice's flow reads only
-# the tile's views and GDS), and the scan and four-state simulations run
-# beside the slice's sign-off. The slice's sign-off waits for the tile's,
+# the tile's views and GDS), and the scan and four-state simulations and
+# the fill check run beside the slice's sign-off. The slice's sign-off waits for the tile's,
 # whose folder it reads; flat timing and the metrics read both folders and
 # come last. The cell models that both simulations read are made before
 # they start. Each background step writes its console to its own file under
 # $(BUILD), shown when it has ended.
-SIGNOFF_STEPS := signoff-tile signoff-slice check-flat check-metrics check-scan check-fourstate
+SIGNOFF_STEPS := signoff-tile signoff-slice check-flat check-metrics check-scan check-fourstate check-fill
 SIGNOFF_LOGS  := $(BUILD)/signoff-console
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -268,7 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory slice-gds || failed="$$failed slice-build"; \
 	$(MAKE) --no-print-directory $(CELL_MODELS) || failed="$$failed cell-models"; \
 	pids=""; \
-	for step in check-scan check-fourstate; do \
+	for step in check-scan check-fourstate check-fill; do \
 	  echo "== $$step in the background, console in $(SIGNOFF_LOGS)/$$step.out"; \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.out 2>&1 & pids="$$pids $$step:$$!"; \
 	done; \

@@ -8,8 +8,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function check-fourstate ci-flow ci-early
-	@echo "ci: function, four-state, flow and early checks of both levels passed"
+ci: ci-function check-fourstate check-fill ci-flow ci-early
+	@echo "ci: function, four-state, fill, flow and early checks of both levels passed"
 
 # Bench, coverage and mutants of both levels; the tile is tested where it
 # stands, by the slice's bench

@@ -1,6 +1,6 @@
 # ============================================================================
 # sims.mk
-# Four-state reset simulation and scan shift simulation
+# Four-state reset simulation, scan shift simulation and the fill check
 # ============================================================================
 
 BUILD            ?= build
@@ -105,3 +105,27 @@ check-scan-faults: $(addprefix check-scan-fault-,$(SCAN_FAULTS))
 check-scan-fault-%: tests/cases/scan_%.txt $(TILE_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --netlist $(TILE_NETLIST) --fault $< --expect-failure \
 	  --work $(SCAN_DIR)/sbuf_tile/$(TILE_SCAN_STAGE).$*.run --name "sbuf_tile $(TILE_SCAN_STAGE) with $<"
+
+# ----------------------------------------------------------------------------
+# Fill counts against bitmaps
+# ----------------------------------------------------------------------------
+
+# The slice's bench on the RTL, with tb/sbuf_fill_check.sv bound into the
+# slice, once for each run of the design file's bench; then each bad input of
+# tests/cases/fill_fault.txt, which must fail on the bank it names. The flags
+# follow the sign-off's bench build; the clock gate's cell gets a behavioral
+# model of its own.
+FILL_DIR     := $(SIM_BUILD)/fill
+FILL_SOURCES := tb/models/ICGx2_ASAP7_75t_L.sv $(SIM_RTL) $(SRAM_MODEL) tb/sbuf_tb.sv tb/sbuf_fill_check.sv
+FILL_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
+
+$(FILL_DIR)/obj/fill: $(FILL_SOURCES) checks/sims.mk
+	@mkdir -p $(FILL_DIR)
+	verilator $(FILL_FLAGS) -j 4 --Mdir $(FILL_DIR)/obj --top-module sbuf_tb -o fill $(FILL_SOURCES) \
+	  > $(FILL_DIR)/build.log 2>&1 || { tail -n 40 $(FILL_DIR)/build.log; exit 1; }
+
+.PHONY: check-fill
+check-fill: $(FILL_DIR)/obj/fill checks/fill_check.py designs/sbuf_slice.json tests/cases/fill_fault.txt
+	$(PYTHON) checks/fill_check.py --binary $(FILL_DIR)/obj/fill --design designs/sbuf_slice.json \
+	  --faults tests/cases/fill_fault.txt --work $(FILL_DIR)/runs --timeout 300

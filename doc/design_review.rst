@@ -72,8 +72,9 @@ The faults below appear at the edges of the contract and across resets.
      - Serious
      - The bank checks its bitmap, the read does nothing and is not served,
        and a correction raises the count again.
-     - ``violations``, and the RTL assertion that each fill count equals its
-       bitmap when nothing is in flight
+     - ``violations``, and ``make check-fill``: in every run of the
+       testbench on the RTL, each fill count is compared with its bitmap
+       when nothing of its bank is in flight
    * - 5
      - A neighbor that keeps credits across the slice's core reset sends
        into a cleared buffer.

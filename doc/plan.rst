@@ -197,9 +197,16 @@ because reads and writes of one bank come in different cycles.
 
 The fill count equals the number of set bits of its bank's bitmap whenever no
 grant, read or correction of that bank is in flight. The allocation model
-proves this (section 9.1.2). The RTL does not assert it, because the counts
-stand in the top and the bitmaps inside the hardened tile, whose netlist and
-mutated copies have no such scope.
+proves this at its reduced size (section 9.1.2). On the RTL, ``make
+check-fill`` checks it in every run of the slice's testbench: a checker bound
+into the slice for RTL runs only (``tb/sbuf_fill_check.sv``) compares each
+bank's count with its bitmap in every core cycle in which neither that cycle
+nor the five before it held a grant of the bank, a read that made it busy,
+a command to it at M or a correction. The sign-off's bench, gate-level and
+mutant runs do not build the checker, since the counts stand in the top and
+the bitmaps inside the hardened tile, whose netlist and mutated copies have
+no such names. A bad input, a count register raised by one in one cycle,
+makes the check fail.
 
 The command stations carry 16 valid bits and 1,072 data bits (read address
 32, read bank 8, write bank 8, write data 1,024), and the return stations 8

@@ -241,7 +241,7 @@ to the RTL needs a reason from a report, a review or a failing test.
 | Folder         | Content                                                      |
 |----------------|--------------------------------------------------------------|
 | `rtl/`         | SystemVerilog, one module a file                             |
-| `tb/`          | Self-checking testbench and the SRAM simulation model        |
+| `tb/`          | Self-checking testbench, the RTL-only fill checker, and simulation models of the SRAM and the clock gate cell |
 | `model/`       | Python reference model, case generator, Murphi models        |
 | `tests/cases/` | Generated test inputs and expected outputs, and a bad input  |
 | `constraints/` | SDC by level and mode, in ps and fF                          |
@@ -268,13 +268,13 @@ with their figures.
 
 | Command                | What it does                                                  |
 |------------------------|---------------------------------------------------------------|
-| `make ci`              | The test command: bench, coverage, mutants and early checks of both levels, the four-state reset simulation, the tile's flow through placement, and the floorplan check |
+| `make ci`              | The test command: bench, coverage, mutants and early checks of both levels, the four-state reset simulation, the fill check, the tile's flow through placement, and the floorplan check |
 | `make tile-place`      | The tile through synthesis, floorplan, grid, scan and placement |
 | `make tile-cts`, `tile-grt`, `tile-aim`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | The tile's later stages, each from the one before |
 | `make tile-views`      | The tile's LEF abstract and Liberty views, one corner a session |
 | `make slice-place`, `slice-cts`, ..., `slice-gds` | The same stages of the slice, on the tile's views |
 | `make signoff`         | Both levels to GDS, then `signoff` at each level and the project's own checks |
-| `make check-fourstate`, `check-scan`, `check-flat`, `check-metrics` | The project's own checks, one at a time |
+| `make check-fourstate`, `check-fill`, `check-scan`, `check-flat`, `check-metrics` | The project's own checks, one at a time |
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
