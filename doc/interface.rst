@@ -72,10 +72,11 @@ turn-around T = 2 is the time from the cycle in which it sees a credit to the
 cycle in which it presents the cell that spends it. The credit loop is then
 T + 4 = 6 cycles, equal to D, so one lane carries one cell in every cycle.
 
-The slice counts its own outstanding credits per lane. A cell that arrives
-while a lane has none outstanding is dropped, counted in ``NOCREDIT<l>`` and
-returns no pointer. While the core is in reset, arriving cells are ignored and
-not counted.
+The slice counts its own outstanding credits per lane. A cell presented in
+cycle c can spend a credit raised up to cycle c + 1. A cell that finds no
+credit of its lane outstanding by then is dropped, counted in ``NOCREDIT<l>``
+and returns no pointer. While the core is in reset, arriving cells are ignored
+and not counted.
 
 2.3 Pointer return
 ------------------
@@ -212,7 +213,9 @@ output slot, and a passing message that would land on the reply is dropped
 whole, so no message is ever sent in part. After a data beat, valid beats are
 ignored until an idle beat. A ring reset cuts a beat that is in the output
 register, so a header may leave alone, and the controller must discard a
-header followed by an idle beat.
+header followed by an idle beat. A header followed by an idle beat at
+``ring_in`` is forwarded alone, or dropped without a reply if it is a
+request for this slice.
 
 4 Clocks, resets and test ports
 ===============================
@@ -247,8 +250,8 @@ so after power-up. Before that, the handshake's edge detectors, which have no
 reset, may start one false register access, possibly a write, which the core
 reset then overrides. The
 table below gives, for each reset alone, when each port takes transfers again.
-Cycle numbers count edges of the port's own clock after the reset is sampled
-high.
+Cycle 1 after a reset is the cycle that ends with the first edge of the
+port's own clock that samples the reset high.
 
 =============================  ==============================================
 Port                           First transfer after the reset ends
@@ -257,9 +260,11 @@ Port                           First transfer after the reset ends
 ``ig<l>``                      After the first credit, from cycle 32
 ``ig<l>_credit``               Cycles 32 to 37 after ``rst_n`` rises
 ``eg<l>``, ``pr<l>``           Only for transfers taken after the reset
-``ring_in`` (core reset)       Requests whose header arrives from ring cycle 3
-                               after ``rst_n`` rises are served normally, and
-                               earlier ones are refused with the error flag
+``ring_in`` (core reset)       Requests whose data beat arrives from the
+                               first ``ring_clk`` edge after ``rst_n`` falls,
+                               and whose header arrives before ring cycle 3
+                               after ``rst_n`` rises, are refused with the
+                               error flag. Later ones are served normally
 ``ring_in`` (ring reset)       The first message after an idle beat whose
                                header arrives from ring cycle 5 after
                                ``ring_rst_n`` rises. A header in cycle 4 may
@@ -267,12 +272,14 @@ Port                           First transfer after the reset ends
 =============================  ==============================================
 
 A core reset stops every core port by the third rising edge of ``clk`` after
-``rst_n`` falls.
-From then until its end no credit, egress valid or pointer-return valid is
-given, and ingress cells and read pointers are ignored. Every cell held in the
-slice is lost, every bank is empty after the reset, and every counter and
-register returns to its reset value. The queue manager must drop the slice's
-pointers, and the neighbor its credits, on the same reset.
+``rst_n`` falls. A ring reset stops ``ring_out`` by the third rising edge of
+``ring_clk`` after ``ring_rst_n`` falls, and ``ring_out`` stays idle until the
+first message after the reset. From the third edge of a core reset until its
+end no credit, egress valid or pointer-return valid is given, and ingress
+cells and read pointers are ignored. Every cell held in the slice is lost,
+every bank is empty after the reset, and every counter and register returns to
+its reset value. The queue manager must drop the slice's pointers, and the
+neighbor its credits, on the same reset.
 
 A ring reset clears the ring node and both sides of the handshake with the
 core. Core traffic goes on, and core registers keep their values. A request
@@ -285,7 +292,11 @@ keeps forwarding, and requests to this slice get an error reply.
 
 Registers are 32 bits wide at word addresses. Counters wrap, and a write
 loads the written value, taking precedence over a count in the same cycle. A
-counter read after the ports have been quiet for 16 cycles is exact.
+counter read after the ports have been quiet for 16 cycles is exact. During
+traffic each event is counted within 16 cycles after the port cycle that
+shows it (for a dropped write, its credit), never before. FILL and STATUS
+show the state of one core cycle between the request's data beat and its
+reply.
 
 ========  ==============  ======  ===========  ==================================
 Address   Name            Access  Reset        Content
@@ -342,12 +353,14 @@ meaningful only where their valid bits are high, because the output register
 is clock-gated and holds its last value. The top combines tiles by AND-OR
 under the valid bits.
 
-The tile's reset is synchronous. At the first edge with ``rst_n`` low every
-bitmap is cleared, so every address is free, and commands in flight lose their
-results. Commands sampled while ``rst_n`` is low are dropped, and the tile
-takes commands from the first cycle after ``rst_n`` rises. A read of a free
-address does not access the SRAM. A write in the cycle after a read of the
-same bank can take the address that the read has just freed, and a read in
-the cycle after a write of that address returns the new data. Two lanes that
-name one bank, or a read and a write of one bank in one cycle, break the
-contract, and the outcome is then undefined.
+The tile's reset is synchronous. The tile registers ``rst_n`` once at its
+pins, so its reset acts one cycle late. At the second edge with ``rst_n`` low
+every bitmap is cleared, so every address is free, and commands in flight lose
+their results. Commands sampled from the first edge with ``rst_n`` low to the
+first edge with it high give no result, and the tile takes commands from the
+second cycle after ``rst_n`` rises. A read of a free address does not access
+the SRAM. A write in the cycle after a read of the same bank can take the
+address that the read has just freed, and a read in the cycle after a write of
+that address returns the new data. Two lanes that name one bank, or a read and
+a write of one bank in one cycle, break the contract, and the outcome is then
+undefined.
