@@ -533,3 +533,8 @@ Records:
 - `slice-eco-2 <slice-eco-2.rst>`_
 - `slice-route-7 <slice-route-7.rst>`_
 - `slice-route-8 <slice-route-8.rst>`_
+
+Testbench records:
+
+- `fill-check-1 <fill-check-1.rst>`_: fill counts against bitmaps in every
+  RTL run of the slice's bench

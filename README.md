@@ -120,6 +120,14 @@ layout the check read -1.4 ps where sign-off read +0.6 ps, the 2 ps
 being the two sessions' choice of reference register near one mean
 (runs/slice-eco-2, section 4).
 
+Each fill count is compared with its bank's bitmap in every run of the
+slice's bench on the RTL by `make check-fill` (part of `make ci` and
+`make signoff`): a checker bound into the slice for RTL runs only
+(tb/sbuf_fill_check.sv), which the sign-off's bench, gate-level and
+mutant runs do not build. At c9a6f65 it found no mismatch in the ten
+runs, and both bad inputs, a count raised by one, fail
+(runs/fill-check-1). The netlists and mutants are not checked this way.
+
 The ECO route stopped at DRT-1231 in each slice build since slice-route-3
 and in tile-route-9, each stop costing a route session (about 20 minutes
 at the slice); in slice-route-6 once in each round, and in slice-route-7
@@ -145,6 +153,7 @@ the commit that each row names.
 | Mutants caught, tile (all / control)           | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20              | `signoff --only mutants` (156c07c) |
 | Line and branch coverage                       | 90%               | 100% / 100%                        | `signoff --only coverage` (156c07c) |
 | No control output unknown after reset          | none              | none in 353 core and 96 ring cycles | `make check-fourstate` (4b45fcb, CI) |
+| Fill count equals its bitmap when nothing of its bank is in flight | no mismatch | none in all 10 bench runs on the RTL (868,917 bank-cycles compared, 49,829 with a count above 0); both bad inputs fail | `make check-fill` (c9a6f65, CI), runs/fill-check-1 |
 | Tile setup after clock tree (estimated)        | met               | +22.0 ps, hold +5.0 ps             | tile-route-2 (e21540b)    |
 | Tile global route overflow                     | none              | 0                                  | tile-route-2 (e21540b)    |
 | Tile detailed route                            | no violation      | 0 after 27 passes                  | tile-route-3 (a1b8b07)    |
@@ -193,9 +202,9 @@ global route, the ECO stage with its patches kept, a session for each
 route attempt and a check of the spacing beside wide rule wires, the
 slice's clock trees, grid and scan chains ordered by clock-tree leaf, the
 spine foot's overflow (design-review finding 9), and the project's own
-checks (four-state reset simulation, scan shift, flat timing, and the
-SLVT, utilization, channel, skew and IR-sum metrics), each seen to fail on
-a bad input. Both levels are signed off by `make signoff` (fifth run,
+checks (four-state reset simulation, the fill check, scan shift, flat
+timing, and the SLVT, utilization, channel, skew and IR-sum metrics), each
+seen to fail on a bad input. Both levels are signed off by `make signoff` (fifth run,
 37acc71): the tile (tile-route-9, SIGNOFF PASS in the third, fourth and
 fifth runs) and the slice (slice-route-8, SIGNOFF PASS), with flat timing,
 check-scan, check-fourstate and check-metrics passing in the same run.
@@ -278,9 +287,10 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME at commit 65c4c1c in
-12 minutes (722 s), with nothing else running; later commits change only
-the README and runs/.
+`make ci` passed on a clean clone with an empty HOME at commit c9a6f65 in
+14 minutes (848 s), at nice 10 beside a `make signoff` at 14 threads; at
+65c4c1c, with nothing else running, it took 722 s. Later commits change
+only the README and runs/.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
