@@ -499,6 +499,19 @@ from a clean checkout, ran at 14.
      - 0
      - 0 (router); sign-off routing and drc pass
      - 115,417 (78%)
+   * - slice-route-9
+     - sbuf_slice
+     - c9a6f65 (``make signoff`` from an empty build folder, 14 threads,
+       stage inputs of 37acc71; tile stages repeat tile-route-9's figures,
+       tile sign-off PASS)
+     - ECO round 1 route, stopped by hand in its second session
+     - -50.9 at global route; -49.1 before the ECO, +12.6 after its repair
+       (not routed)
+     - -1,890.2 before the ECO
+     - -14.5 ps before the ECO, +5.0 ps after its repair
+     - 0
+     - 0 after 9 passes (detailed route)
+     - 115,386 (78%) at global route
 
 Records:
 
@@ -533,6 +546,7 @@ Records:
 - `slice-eco-2 <slice-eco-2.rst>`_
 - `slice-route-7 <slice-route-7.rst>`_
 - `slice-route-8 <slice-route-8.rst>`_
+- `slice-route-9 <slice-route-9.rst>`_ (and the tile's stages of that run)
 
 Testbench records:
 

@@ -26,7 +26,21 @@ Both levels are signed off by `make signoff`: in its fifth run (commit
 passed. That run started from a copy of an earlier run's build folder,
 so it rebuilt only the ECO stages and what follows them; no `make
 signoff` from an empty build folder has yet run the ECO of 88db1a0 or
-later (below). The RTL is frozen (see below).
+later to its end (below). The RTL is frozen (see below).
+
+A `make signoff THREADS=14` from an empty build folder at c9a6f65 (the
+stage inputs of 37acc71), on a newly set-up machine from 11:49 UTC on
+2026-12-27, was stopped by hand in the slice's ECO route after 4 h 54
+min (runs/slice-route-9). Its tile repeated tile-route-9's figures at
+every stage and read SIGNOFF PASS again. Its slice repeated slice-route-6's
+figures through the clock tree, but from the global route on they differ
+(setup -50.9 ps against -38.8 ps; -49.1 ps before the ECO against -55.7
+ps), so slice-route-8's layout, signed off on slice-route-6's stages, has
+not been rebuilt from an empty folder. The global route stage repeated
+byte for byte on this machine from that run's clock-tree database; which
+stage first differs from the third run's is not known, since that run's
+databases are gone and no hashes of them were kept. This run's hashes are
+in its record.
 
 `make signoff` has run five times, each on a clean clone. The first three
 started from an empty build folder at `THREADS=14`:
@@ -210,12 +224,11 @@ fifth runs) and the slice (slice-route-8, SIGNOFF PASS), with flat timing,
 check-scan, check-fourstate and check-metrics passing in the same run.
 
 Open: a `make signoff` from an empty build folder with the ECO of 88db1a0
-or later (the fifth run rebuilt only the ECO stages and what follows
-them on the third run's stages, which were built from an empty folder at
-c7d5b5f; a clean run begun at e8d856c from an empty folder at 14 threads
-was stopped by hand after the tile's detailed route, and its tile
-databases from synthesis through that route are byte for byte the third
-run's, so far as it ran); the hold buffers' and slew buffers' new nets, which the ECO's
+or later, run to its end (the fifth run rebuilt only the ECO stages and
+what follows them on the third run's stages, which were built from an
+empty folder at c7d5b5f; the run from an empty folder at c9a6f65 was
+stopped by hand in the slice's ECO route, and its slice differs from
+slice-route-6 from the global route on, runs/slice-route-9); the hold buffers' and slew buffers' new nets, which the ECO's
 repair times with no wire until its route (15 unannotated and 15 partly
 unannotated drivers after the setup repair, 392 and 385 after the hold repair of the
 slice's first round, in slice-route-7 and slice-route-8 alike); the ECO
@@ -298,7 +311,8 @@ tile-route-8, slice-route-5, tile-route-9 and slice-route-6 (14),
 slice-eco-2's ECO round (6), slice-route-7 (its stages before the ECO are
 slice-route-6's at 14, its ECO and later stages ran at 8), slice-route-8
 (the same stages before the ECO; its ECO and later stages at 14), and
-the scratch routes of runs/slice-route-7, section 7 (5, then 10). tile-route-7's stages through the detailed
+the scratch routes of runs/slice-route-7, section 7 (5, then 10), and
+slice-route-9 (14). tile-route-7's stages through the detailed
 route repeated tile-route-6's figures at 8 threads to the digit, and the
 tile's ECO stage at 8 threads gave a database whose content matched
 tile-route-9's at 14 (runs/slice-eco-2, section 5), as it did again at 14
