@@ -7,7 +7,7 @@
 fill-check-1: fill counts against bitmaps in every RTL run of the bench
 =====================================================================
 
-The Implementation Plan, section 3.5, states that each bank's fill count
+The Figurine-SBUF Plan, section 3.5, states that each bank's fill count
 equals the set bits of its bitmap whenever no grant, read or correction of
 that bank is in flight, and design review item 4 (a read of a free address
 that lowers the count) relies on it. Until 156c07c an assertion in
@@ -88,7 +88,7 @@ No window: every bank in every cycle       ``workload`` fails in core cycle
 
 So the window is wider than these runs need, and it leaves out some cycles
 in which the two would agree; without it the check fails at the first
-grant. The window follows the pipeline of the Implementation Plan, section
+grant. The window follows the pipeline of the Figurine-SBUF Plan, section
 3.5 (a command at M changes its bitmap at the end of cycle c + 2 and its
 correction lands at the end of c + 5), not the narrowest window that
 passes.

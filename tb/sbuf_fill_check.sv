@@ -5,7 +5,7 @@
 //
 // Each bank's fill count in the matcher must equal the number of set bits of
 // its bitmap in the tile whenever no grant, read or correction of that bank
-// is in flight (Implementation Plan, section 3.5). The counts stand in the
+// is in flight (Figurine-SBUF Plan, section 3.5). The counts stand in the
 // slice and the bitmaps inside the tiles, so this checker reaches into both
 // by hierarchical name. Only the RTL has those names: the checker is compiled
 // by check-fill (checks/sims.mk) alone, and the sign-off's bench, gate-level
