@@ -38,7 +38,9 @@ on that bank's count.
 
 Run at c9a6f65 by ``make ci`` on a clean clone with an empty HOME (CI
 passed in 848 s, at nice 10 beside a ``make signoff``), and before that at
-f82b6fe's content in the working checkout; both gave the figures below. Verilator 5.046, ``+verilator+seed+1``,
+f82b6fe's content in the working checkout, and again by ``make ci`` at
+53db535 (CI passed in 544 s; the checker's comment changed only); each
+gave the figures below. Verilator 5.046, ``+verilator+seed+1``,
 ``+period_ns=1.111``.
 
 ======================  ============  ==================  ==========

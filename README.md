@@ -40,7 +40,9 @@ not been rebuilt from an empty folder. The global route stage repeated
 byte for byte on this machine from that run's clock-tree database; which
 stage first differs from the third run's is not known, since that run's
 databases are gone and no hashes of them were kept. This run's hashes are
-in its record.
+in its record. (A run from an empty folder at e8d856c, on the earlier
+machine, was stopped by hand after the tile's detailed route; its tile
+databases through that route were the third run's byte for byte.)
 
 `make signoff` has run five times, each on a clean clone. The first three
 started from an empty build folder at `THREADS=14`:
@@ -300,10 +302,10 @@ with their figures.
 | `make model`           | The two Murphi models (outside CI)                            |
 | `python3 model/sbuf_cases.py` | Regenerates `tests/cases/` from the reference model   |
 
-`make ci` passed on a clean clone with an empty HOME at commit c9a6f65 in
-14 minutes (848 s), at nice 10 beside a `make signoff` at 14 threads; at
-65c4c1c, with nothing else running, it took 722 s. Later commits change
-only the README and runs/.
+`make ci` passed on a clean clone with an empty HOME at commit 53db535 in
+9 minutes (544 s), with nothing else running; at c9a6f65, at nice 10
+beside a `make signoff` at 14 threads, it took 848 s. Later commits
+change only the README and runs/.
 
 Every OpenROAD stage runs at 8 threads, or at `THREADS=N` given to make.
 The recorded runs used 8, except tile-route-7, slice-route-4,
